@@ -1,0 +1,85 @@
+# osm_top sign-off configuration
+
+include = "signoff/osm_top.limits.toml"
+design = "design.json"
+
+# The netlist of synthesis, and the routed design and GDS of the later stages
+[files]
+synth = "build/synth/osm_top.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/osm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/osm_top.shift.sdc"]
+
+# SRAM views: the run-time LEF copy carries antenna gate areas that the kit's LEF lacks
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM views limit the address and mask slew to 0.04 ns, the edge of their tables, which no cell drives; these pins are held to the SDC's limit instead"
+
+# Crossings, as found in the placed design of the current RTL
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_ahb.bus_req", "u_regs.bus_ack", "u_regs.core_ready", "u_lane.idle_toggle", "u_lane.error_toggle"]
+reason = "Gray FIFO pointers, the four-phase request and acknowledge levels, the core-ready status and the lane event toggles, each through osm_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst.meta", "u_core_rst.sync"]
+modes = ["func"]
+reason = "core reset, asserted at once and released through osm_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["lrst_n"]
+to = ["u_line_rst.meta", "u_line_rst.sync"]
+modes = ["func"]
+reason = "line reset, asserted at once and released through osm_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fab_rst.meta", "u_fab_rst.sync"]
+modes = ["func"]
+reason = "fabric reset, asserted at once and released through osm_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst.sync", "u_line_rst.sync", "u_fab_rst.sync"]
+modes = ["func"]
+reason = "either reset clears both sides of the async FIFO and the register handshake, and each side leaves reset through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.addr_q", "u_ahb.write_q", "u_ahb.bus_wdata"]
+reason = "request address, direction and data are held while the request level crosses"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bus_rdata", "u_regs.bus_error"]
+reason = "read data and error are held while the acknowledge level crosses"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_word[*].word_data"]
+reason = "FIFO words are read only under the synchronized write pointer"
