@@ -4,9 +4,17 @@ SHELL := /bin/bash
 BUILD := build
 SIGNOFF_CONFIG := signoff/osm_top.toml
 
-.PHONY: all lock bench-signoff model model-check vectors signoff
+.PHONY: all ci lock bench-signoff model model-check vectors
 
-all: bench-signoff
+all: ci
+
+include flow/Makefile
+
+# the checks that run at every landing
+CI_STEPS := lock model-check bench-signoff flow-ci equiv-ci early-ci floorplan-check-ci
+
+ci:
+	scripts/run_steps.sh $(CI_STEPS)
 
 # check the locked files
 lock:

@@ -4,8 +4,8 @@ Cuxhaven-OSM interface
 This document gives everything that is visible at the ports of ``osm_top``:
 the pins, the client bus with its credits, the container format on the lanes,
 the registers behind the AHB-Lite slave, and the behaviour around resets. A
-testbench can be written from it alone. ``NUM_FLOWS`` is 64 and ``FW`` is
-``$clog2(NUM_FLOWS)`` (6); both are set in the package ``osm_pkg``.
+testbench can be written from it alone. ``NUM_FLOWS`` is 32 and ``FW`` is
+``$clog2(NUM_FLOWS)`` (5); both are set in the package ``osm_pkg``.
 
 Ports
 -----

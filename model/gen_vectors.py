@@ -68,14 +68,15 @@ def crc_text():
 
 
 def pacer_counts(case):
+    others = model.NUM_FLOWS - 1
     if case == 1:
-        return 128, [65] + [1] * 63
+        return 128, [128 - others] + [1] * others
     if case == 2:
-        return 64, [1] * 64
+        return 64, [64 // model.NUM_FLOWS] * model.NUM_FLOWS
 
     # give every flow but six one container, then spread the rest at random
     generator = Lcg(0x3A3)
-    zero_flows = (5, 17, 33, 34, 48, 60)
+    zero_flows = (5, 17, 21, 22, 28, 30)
     counts = [0 if flow in zero_flows else 1 for flow in range(model.NUM_FLOWS)]
     while sum(counts) < 97:
         flow = generator.below(model.NUM_FLOWS)
@@ -88,8 +89,8 @@ def pacer_text(case):
     period, counts = pacer_counts(case)
     grants, _, _ = model.pace_period(period, counts)
     lines = [BANNER,
-             "// format: P, the counts of flows 0 to 63, then the granted flow of slots 0 to P-1"
-             " (ff idle); accumulators loaded with P-1, last grant 63, no announcement pending\n",
+             f"// format: P, the counts of flows 0 to {model.NUM_FLOWS - 1}, then the granted flow of slots 0 to P-1"
+             f" (ff idle); accumulators loaded with P-1, last grant {model.NUM_FLOWS - 1}, no announcement pending\n",
              f"{period:04x}\n"]
     for start in range(0, len(counts), 16):
         lines.append(" ".join(f"{count:04x}" for count in counts[start:start + 16]) + "\n")

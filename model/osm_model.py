@@ -1,6 +1,20 @@
 """Cuxhaven-OSM reference model"""
 
-NUM_FLOWS = 64
+import os
+import re
+
+
+# take the flow count from the RTL package
+def package_flows():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "osm_pkg.sv")
+    with open(path) as handle:
+        match = re.search(r"NUM_FLOWS\s*=\s*(\d+)\s*;", handle.read())
+    if not match:
+        raise RuntimeError("NUM_FLOWS not found in rtl/osm_pkg.sv")
+    return int(match.group(1))
+
+
+NUM_FLOWS = package_flows()
 POOL_CELLS = 768
 CONTAINER_WORDS = 48
 PAYLOAD_CELLS = 11

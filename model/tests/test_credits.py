@@ -92,7 +92,10 @@ def test_control_write_rules():
     assert credits.control_write_allowed(0, 1, 768, 1, 64, minima)
     assert not credits.control_write_allowed(0, 1, 769, 1, 64, minima)
     assert not credits.control_write_allowed(0, 1, 10, 0, 64, [0] + minima[1:])
-    provision(credits, range(63), 12)
-    assert credits.control_write_allowed(63, 1, 12, 1, 64, minima)
-    assert not credits.control_write_allowed(63, 1, 13, 1, 64, minima)
-    assert not credits.control_write_allowed(63, 1, 12, 1, 64, [2] * model.NUM_FLOWS)
+    last = model.NUM_FLOWS - 1
+    share = model.POOL_CELLS // model.NUM_FLOWS
+    provision(credits, range(last), share)
+    assert credits.control_write_allowed(last, 1, share, 1, 64, minima)
+    assert not credits.control_write_allowed(last, 1, share + 1, 1, 64, minima)
+    too_many = [64 // model.NUM_FLOWS + 1] * model.NUM_FLOWS
+    assert not credits.control_write_allowed(last, 1, share, 1, 64, too_many)

@@ -65,14 +65,16 @@ def test_exact_counts_when_sum_fits():
 
 
 def test_large_count_spread_evenly():
-    grants, _, _ = model.pace_period(128, [65] + [1] * 63)
+    others = model.NUM_FLOWS - 1
+    large = 128 - others
+    grants, _, _ = model.pace_period(128, [large] + [1] * others)
     slots = [slot for slot, grant in enumerate(grants) if grant == 0]
-    assert len(slots) == 65
+    assert len(slots) == large
     assert slots[0] == 0
     gaps = [later - earlier for earlier, later in zip(slots, slots[1:])]
     print(f"flow 0 slots {slots[:4]} .. {slots[-3:]}, largest gap {max(gaps)}")
     assert max(gaps) <= 2
-    assert sum(slot < 64 for slot in slots) == 32
+    assert abs(sum(slot < 64 for slot in slots) - large / 2) <= 1
 
 
 def test_overload_never_exceeds_period():
@@ -88,15 +90,17 @@ def test_overload_never_exceeds_period():
 
 
 def test_last_grant_kept_over_idle_slots():
-    grants, last_grant, _ = model.pace_period(64, [0] * 10 + [1] + [0] * 53, last_grant=3)
+    counts = [0] * model.NUM_FLOWS
+    counts[10] = 1
+    grants, last_grant, _ = model.pace_period(64, counts, last_grant=3)
     assert grants[0] == 10 and grants[1:] == [None] * 63
     assert last_grant == 10
 
 
 def test_announcements_fill_idle_slots():
     pacer = model.Pacer()
-    pacer.current = [2] + [0] * 63
-    pacer.next = [2, 0, 3, 0, 5] + [0] * 59
+    pacer.current = [2] + [0] * (model.NUM_FLOWS - 1)
+    pacer.next = [2, 0, 3, 0, 5] + [0] * (model.NUM_FLOWS - 5)
     slots, _ = pacer.run_period()
     announced = [(slot.index, slot.flow, slot.next_count) for slot in slots if slot.announce]
     assert announced == [(1, 2, 3), (2, 4, 5)]

@@ -36,7 +36,7 @@ def test_crc_file():
 
 
 def test_pacer_files():
-    expected = {1: (128, 128), 2: (64, 64), 3: (100, 97)}
+    expected = {1: (128, 128), 2: (64, 64 // model.NUM_FLOWS * model.NUM_FLOWS), 3: (100, 97)}
     for case, (period, total) in expected.items():
         words = [word for row in read_words(f"pacer_case{case}.hex") for word in row]
         assert words[0] == period and len(words) == 1 + model.NUM_FLOWS + period
