@@ -189,7 +189,7 @@ period. In every period each flow sends exactly as many containers as its count
 for that period, which it announced in the period before. A flow that starts
 from a count of 0 has no container of its own to announce its first count, so
 an idle container of the period before carries it, with the announce bit set.
-The rate controller's rules are in the specification, section Rate control.
+The rate controller's rules are in the specification, section Rate control and pacing.
 
 Registers
 ---------
@@ -232,7 +232,7 @@ Counters (RC) are 32 bits, wrap around, reset to 0 with the core, and are
 cleared by any write. A write to ``PERIOD`` gets ERROR if the value is below
 64, above 4096, below ``NUM_FLOWS``, or below the sum of the minimum counts of
 the enabled flows. A new period takes effect at a period boundary once the
-counts fit it (see the specification, section Rate control).
+counts fit it (see the specification, section Rate control and pacing).
 
 Per-flow registers
 ~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it.
+Each finding below keeps its failing case, its severity, the fix taken into
+the plan, and the test or run that covers it. A second review of the plan
+added the cases R2-1 to R2-6. Where a cover is still missing, the row says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - With accumulators that keep their remainder, the last container of
+       every flow falls due in slot P. At P = 64 with two flows at count 1,
+       one of them sends its container in the next period and misses its
+       announced count.
+     - serious
+     - Every accumulator is loaded with P - 1 at each period start, and what
+       is still due at the period's end is dropped and counted.
+     - COVER-DR1
+   * - DR-2
+     - Counts clamped flow by flow can add up to more than P (5,552 against
+       4,096 with ten overloaded flows), so announced containers cannot be
+       sent.
+     - moderate
+     - Increases come only from the headroom P less the sum of counts,
+       starting from a rotating flow, and a withheld increase holds the
+       integrator.
+     - COVER-DR2
+   * - DR-3
+     - A reset of one side alone moves the FIFO's pointer on that side only,
+       so the other side sends stale words again or loses unread ones.
+     - serious
+     - Either reset clears both sides, each side leaves reset through its own
+       synchronizer once both are released, and the lanes discard words up to
+       a start flag.
+     - COVER-DR3
+   * - DR-4
+     - An access to a core register while the core is in reset is never
+       acknowledged, and AHB-Lite has no time-out, so the fabric stalls.
+     - serious
+     - A synchronized core-ready status gives ERROR at once, and a four-phase
+       handshake that either reset returns to idle.
+     - COVER-DR4
+   * - DR-5
+     - Random quotas after power-up issue credits for flows that nobody
+       carries until the pool is claimed, and a torn-down flow keeps its
+       claims.
+     - serious
+     - Quotas and enables are flip-flops that reset to 0, the descriptor
+       memory is cleared after a core reset, a sticky status bit asks for new
+       provisioning, and a per-flow flush forgets held credits.
+     - COVER-DR5
+   * - DR-6
+     - A count outside newly written limits cannot satisfy both the step limit
+       and the range.
+     - moderate
+     - The step limit wins and the count walks toward the limits by two a
+       period with the integrator held. Minimum and maximum share one
+       register.
+     - COVER-DR6
+   * - DR-7
+     - A flow at count 0 has no container in which to announce its next count.
+     - moderate
+     - An enabled flow's minimum is at least 1 (a write of 0 gets ERROR), and
+       P is at least ``NUM_FLOWS``.
+     - COVER-DR7
+   * - DR-8
+     - A flow number at or above ``NUM_FLOWS`` indexes past the credit state.
+     - minor
+     - Such cells are dropped and counted, and per-flow register accesses get
+       ERROR.
+     - COVER-DR8
+   * - DR-9
+     - With a plain forwarded clock the lane data leaves about 0.8 ns (ss) and
+       0.24 ns (ff) after the clock, outside the window.
+     - serious
+     - The forwarded clock path carries a delay that matches the launch
+       flop's clock-to-output, and each lane's flops and forwarding cell hang
+       on one leaf.
+     - Lane table from the routed design at ss and ff (not yet run), and
+       output slack in sign-off.
+   * - DR-10
+     - The lane window cannot hold in shift mode with 1.5 ns of uncertainty.
+     - moderate
+     - The window applies in ``func`` only.
+     - Shift-mode constraints (lane outputs as outputs of ``lclk``), and
+       shift-mode timing in sign-off (not yet run).
+   * - DR-11
+     - Hold at the framer capture flops binds at the slow corner, where their
+       clock latency is largest.
+     - moderate
+     - Capture flops on a short early branch of ``lclk``, input delay sized at
+       ss.
+     - Hold slack of the framer inputs in sign-off (not yet run).
+   * - DR-12
+     - The half-cycle SRAM read leaves about 3.7 ns for wires and mux, which a
+       2.2 mm path from the far macro misses.
+     - moderate
+     - Budget 3.7 ns, place the one-hot mux and its capture register at the
+       pool's centroid, and put P4 near the middle of row 2.
+     - Placed timing of the pool read paths, in the run record of the trial
+       placement.
+   * - DR-13
+     - An 800 um logic band left a 22 um north corridor for about 130 pins,
+       and rows under 14 um get no taps.
+     - minor
+     - A logic band of about 700 um and a corridor of about 100 um.
+     - The floorplan check that CI runs on the placed design.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R2-1
+     - Round robin among due flows sends a flow with count 65 once in the
+       first half of a 128-slot period and 64 times in the second.
+     - serious
+     - The pacer grants the due flow with the largest accumulator and uses
+       round robin only between equals.
+     - COVER-R21
+   * - R2-2
+     - When P shrinks, or a flow is enabled on a full line, the counts add up
+       to more than P and stay there.
+     - serious
+     - Minima that total more than P are refused, flows above their minimum
+       are cut by up to two a period until the counts fit, and a smaller P is
+       applied only once the announced counts fit it.
+     - COVER-R22
+   * - R2-3
+     - Idle flows with large quotas hold every credit, so another enabled flow
+       never gets one.
+     - serious
+     - A quota or enable write that takes the enabled flows' total above 768
+       gets ERROR, each flow counted at the larger of its quota and its
+       claims.
+     - COVER-R23
+   * - R2-4
+     - A line reset alone changes core-side FIFO state asynchronously under
+       running assembler flops.
+     - serious
+     - Each side is reset asynchronously by its own reset only, and
+       synchronously by the other's.
+     - COVER-R24
+   * - R2-5
+     - After the core falls a few slots behind, the period-start container is
+       held for almost a whole period.
+     - moderate
+     - A period-start container that arrives after its slot is sent without
+       waiting. The pacer does not yet shorten the period to catch up.
+     - COVER-R25
+   * - R2-6
+     - A newly enabled flow has no container in which to announce its first
+       count.
+     - serious
+     - An idle container of the period before carries the first count with
+       the announce bit, and the start waits for a free idle slot.
+     - COVER-R26

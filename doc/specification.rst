@@ -1,0 +1,1488 @@
+Cuxhaven-OSM specification
+==========================
+
+Cuxhaven-OSM maps up to 64 client flows onto one 2.5 Gb/s OTN line in
+192-byte OSU containers. A client aggregator writes 16-byte cells into a
+shared pool of 768 cells against per-flow credits. Once per control period a
+rate controller turns each flow's buffer fill into a payload count, the number
+of containers that the flow sends in the next period but one. A slot pacer
+spreads each count over the period, an assembler builds the containers from the
+pool, and an asynchronous FIFO hands them to four 8-bit lanes that run on the
+framer's clock. An AHB-Lite slave on the fabric clock carries provisioning and
+counters.
+
+The block is one flat level, ``osm_top``, in the sky130 high-density library
+with nine SRAM macros. What is visible at its ports is specified in the
+interface document. This document gives the plan behind it: units, pipelines,
+memories, rate control, resets, clocking and floorplan.
+
+Units
+-----
+
+================ ========= ==================================================
+Unit             Domain    Job
+================ ========= ==================================================
+osm_ingress      core      Takes cells from the client bus one word a cycle,
+                           checks credit, flow and framing, writes the pool and
+                           enqueues the cell. Issues credits.
+osm_bufmgr       core      Free list, per-flow linked lists and the descriptor
+                           pipeline, the only writer of queue descriptors.
+osm_rate         core      Once per period filters each flow's fill, applies
+                           the PI correction and sets the count two periods on.
+osm_pacer        core      One accumulator per flow. Grants each slot to the
+                           due flow with the largest accumulator, or to none.
+osm_assembler    core      Builds the container for each slot (header with CRC,
+                           then 11 payload cells) and writes it into the FIFO.
+osm_async_fifo   core/line 32 words of 33 bits in flip-flops, Gray pointers.
+osm_lane_tx      line      Captures the framer strobes and sends one container
+                           per slot on the four lanes.
+osm_ahb_slave    fabric    Decodes AHB-Lite accesses and crosses to the core.
+osm_regs         core      Register engine, provisioning flip-flops, counters.
+osm_pool         core      Six pool macros, write decode, read mux, capture
+                           register.
+================ ========= ==================================================
+
+The data path is ingress, pool, assembler, FIFO and lanes. The pool takes in
+one word and gives out one word per core cycle, and the lanes carry one word
+per ``lclk`` cycle. A slot lasts 48 ``lclk`` cycles, which is 614.4 ns or 51.2
+core cycles, so the assembler must write a container's 48 words in 51 core
+cycles and may lose at most three cycles between containers. The core side
+runs ahead of the line and stalls while the FIFO is full, so every container
+that the core builds is one slot of the line.
+
+Memories
+--------
+
+=========== =================================== ===== ================= ============== ===========================
+Memory      Macro                               Count Port 0 (write)    Port 1 (read)  Contents
+=========== =================================== ===== ================= ============== ===========================
+Pool        sky130_sram_2kbyte_1rw1r_32x512_8   6     ingress           assembler      128 cells of 4 words each
+Link table  sky130_sram_1kbyte_1rw1r_8x1024_8   2     enqueue, release  allocate,      10-bit next pointer per cell
+                                                                        dequeue
+Descriptors sky130_sram_2kbyte_1rw1r_32x512_8   1     descriptor writes descriptor     4 words per flow
+                                                                        reads
+=========== =================================== ===== ================= ============== ===========================
+
+Cell c lives in pool macro c / 128 at word address 4 (c mod 128) + w. The
+link table holds one 16-bit word per cell across its two macros. The free list
+is a linked list through the same table.
+
+The descriptor memory holds four words for each of 128 flows at address
+``{flow, word}``, so every value of ``NUM_FLOWS`` from 32 to 128 fits.
+
+====== ======= ============================================================
+Word   Name    Fields
+====== ======= ============================================================
+0      QUEUE   [31:22] head, [21:12] tail, [11:2] fill
+1      RATE    [31:18] filtered fill (Q10.4), [17:0] integrator (signed)
+2      LIMITS  [12:0] minimum count, [28:16] maximum count
+3      SHAPE   [9:0] target fill, [19:16] kp, [23:20] ki, [31:24] tributary
+====== ======= ============================================================
+
+The macros register address and data at the rising edge and give read data
+after the falling edge, so each read has half a cycle of macro time and half a
+cycle for the wires, the read mux and the capture register. A read on port 1
+of the address that port 0 writes in the same cycle gives undefined data, so
+the logic never uses such a read. The kit's Liberty for the macros is typical
+only, so timing at the slow and fast corners rests on a 10% derate and is an
+estimate.
+
+Clocks, resets and modes
+------------------------
+
+========== ================= ========= ============== ==========================
+Clock      Source            Period    Uncertainty    Tree targets
+                                       (setup/hold)
+========== ================= ========= ============== ==========================
+core_clk   chip PLL          12.0 ns   0.36/0.05 ns   skew 0.6 ns, insertion 3.5 ns
+lclk       framer, async     12.8 ns   0.384/0.05 ns  skew 0.5 ns, insertion 3.0 ns
+tx_fclk    from lclk, ports  12.8 ns   0.384/0.05 ns  within 1.5 ns of one another
+hclk       fabric, async     20.0 ns   0.6/0.05 ns    none stated
+========== ================= ========= ============== ==========================
+
+There are two modes. In ``func`` the clocks run as above. In ``shift`` every
+clock runs at 50 ns, ``scan_en`` and ``test_mode`` are 1, and the uncertainty
+is 1.5/0.05 ns. The lane window of ±0.6 ns applies in ``func`` only, because
+1.5 ns of uncertainty leaves no window. In ``shift`` the lane outputs are
+ordinary outputs of ``lclk``.
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-stage reset synchronizer (``osm_reset_sync``). In ``test_mode``
+the synchronizers are bypassed so that the tester holds the resets. The
+minimum length of every reset is 100 ns. It covers the two synchronizer stages
+of the slowest clock (2 x 20 ns) that must see a reset of another domain, and
+the two stages of the domain that leaves reset, with margin.
+
+Resets that meet at a crossing follow three rules.
+
+- The async FIFO is cleared on both sides by either reset. Each side is reset
+  asynchronously only by its own domain's reset. The other domain's reset
+  reaches it through a synchronizer and clears it synchronously, so that no
+  running flop of one domain sees a pointer change in its setup window. Each
+  side stays cleared until both resets are released. The line side discards
+  words until it sees a start-of-container flag, and sends line idle
+  containers meanwhile.
+- The AHB slave sees a synchronized core-ready status. While the core is in
+  reset or still initializing, an access to a core register gets an ERROR
+  response at once. Requests cross in a four-phase handshake that either reset
+  returns to idle, so no access is replayed after a reset.
+- A core reset clears all provisioning. A sticky status bit in the ``hclk``
+  domain tells software that it must provision again.
+
+
+Ingress writer
+--------------
+
+The ingress writer (``osm_ingress``) takes cells from the client bus, writes
+them into the pool and hands them to the buffer manager's queues. It also
+issues the credits against which the client sends. It is built from three
+modules:
+
+==================== ================================================================
+Module               Job
+==================== ================================================================
+``osm_ingress_rx``   Input register, word FIFO, word stage with the cell checks, pool
+                     writes, spare pool cells and the enqueue queue
+``osm_credit_state`` Held credits and claims of every flow in flip-flops, their
+                     total, and the flush steps
+``osm_credit_issue`` Eligibility, round robin pick and the issue stage that drives
+                     ``cli_credit``
+==================== ================================================================
+
+Credit rule
+~~~~~~~~~~~
+
+For every flow the block keeps two counts in flip-flops. The held count is the
+number of credits that the client holds. The claim count is the held count
+plus the flow's cells that the block has taken and not yet released, whether
+they are still in the ingress or already queued in the pool. The claim counts
+leave the block on ``flow_claims``, and their total is kept in a register of
+its own.
+
+A credit for flow f is issued only while all of these hold:
+
+- f is enabled, and no flush of f is in progress,
+- the claims of f are below its quota,
+- the total of all claims, including a credit issued in the same cycle, is
+  below 768,
+- ``init_done`` is 1.
+
+Because every claim stands for a pool cell, a cell that arrives with a credit
+always finds a free cell, whatever the quotas add up to.
+
+The counts change on these events:
+
+=================================================== ============ ===========
+Event                                               Held count   Claims
+=================================================== ============ ===========
+Credit issued (``cli_credit``)                      +1           +1
+First word of a cell accepted against a credit      -1
+Accepted cell dropped for framing                   +1
+Accepted cell discarded by a flush inside the block              -1
+Cell leaves the pool (``rel_valid``)                             -1
+Flush of the flow                                   set to 0     minus held
+=================================================== ============ ===========
+
+A credit moves from the held count into the cell when the cell's first word is
+checked, so the claim count does not change when a cell is accepted. A cell
+that is dropped for framing gives its credit back, and the client may use it
+again. Releases are registered before they are applied, so a claim ends two
+cycles after the release handshake. This only delays a credit.
+
+Credit issue
+~~~~~~~~~~~~
+
+Credits are issued by a three-stage pipeline. In the first stage a register
+marks every flow that is enabled, not blocked by a flush and below its quota.
+The second stage picks one marked flow round robin, starting after the flow
+picked last. The third stage issues the credit if the picked flow is still
+marked, enabled and not blocked, and the pool total leaves room. The credit
+appears on ``cli_credit`` and ``cli_credit_flow`` straight from registers in
+the next cycle, and the counts are updated at the end of that cycle.
+
+The marks of the first stage are computed from claims that are one cycle old,
+so they do not yet include the two most recent credits. The third stage
+therefore skips a flow that received a credit in either of the last two
+cycles. This gives the following rates, measured in the unit testbench:
+
+========================================== ==================================
+Case                                       Measured
+========================================== ==================================
+One eligible flow, client holding credits  one credit every 3 cycles (0.333)
+32 eligible flows with quota 20            640 credits in 700 cycles
+One flow sending without gaps              0.250 cells per cycle
+First credit after a flow is enabled       4 cycles
+========================================== ==================================
+
+The bus carries one word a cycle, so the pool takes at most one cell every 4
+cycles, and even a single flow can keep it busy. With k eligible flows a flow
+waits at most k + 3 cycles for its next credit while the pool has room. A
+change of quota is used from the second cycle after it, a change of enable
+from the next cycle.
+
+Receiving cells
+~~~~~~~~~~~~~~~
+
+The client inputs are registered at the pins without any logic in front of
+the registers. The words then pass through a FIFO of four words to the word
+stage, which handles one word a cycle. ``cli_ready`` is a register. It is 0
+until ``init_done`` and whenever the FIFO could not take every word that may
+arrive before the client sees ``cli_ready`` fall. With no back pressure from
+the pool or the buffer manager, ``cli_ready`` stays 1 and the bus runs at one
+word every cycle.
+
+The word stage checks the first word of every cell, in this order:
+
+============================================================ ================== ================
+Check on the first word                                      Result             Event
+============================================================ ================== ================
+``cli_flow`` at or above ``NUM_FLOWS``                       dropped            ``ev_drop_flow``
+no held credit, flush of the flow in progress, or the word   dropped            ``ev_drop_credit``
+was at the pins before a flush of its flow took effect
+``cli_last`` is 1 on the first word                          dropped            ``ev_drop_framing``
+otherwise                                                    accepted, credit
+                                                             taken
+============================================================ ================== ================
+
+An accepted cell takes a spare pool cell, and its four words are written to
+that cell as they arrive. It then ends in one of these ways:
+
+================================================= ================================ =====================
+Words                                             Result                           Event
+================================================= ================================ =====================
+``cli_last`` on the fourth word only              queued for the buffer manager    ``ev_cell_in``
+``cli_last`` on the second or third word          dropped, credit given back       ``ev_drop_framing``
+no ``cli_last`` on the fourth word                dropped, credit given back,      ``ev_drop_framing``
+                                                  words discarded up to and
+                                                  including the next ``cli_last``
+================================================= ================================ =====================
+
+A cell that is dropped on its first word without ``cli_last`` is discarded up
+to and including the next word with ``cli_last`` = 1. Every cell therefore
+raises exactly one event, and the checks on the first word take priority over
+framing. A dropped cell never goes to the buffer manager. If it had taken a
+pool cell, that cell goes back to the spare cells and is used for the next
+accepted cell.
+
+Pool cells and enqueue
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress holds up to four pool cells at a time, counting the spare cells,
+the cell of the cell being received and the cells that wait for enqueue. It
+takes a new cell on ``alloc_take`` whenever ``alloc_valid`` is 1 and it holds
+fewer than four. A first word that would be accepted waits in the FIFO while
+no spare cell is there.
+
+A finished cell waits in a two-entry enqueue queue. ``enq_valid`` rises in the
+second cycle after its last word left the word stage, one cycle after the last
+pool write, so a cell is always written before it is enqueued. A fourth word
+waits in the word stage while both entries are full.
+
+================================================ =====================
+Step (word 0 taken at the pins in cycle x)       Cycle
+================================================ =====================
+Word 0 in the input register                     x + 1
+Word 0 checked in the word stage                 x + 2
+Word j written to the pool                       at the end of x + 3 + j
+``enq_valid``                                    x + 7
+================================================ =====================
+
+The cycles hold for a cell sent without gaps and no back pressure. The
+testbench measured 7 cycles from the transfer of word 0 to the enqueue
+handshake, and 14 cycles at most with ``enq_ready`` held low at random.
+
+Flush
+~~~~~
+
+A pulse on ``flow_flush[f]`` forgets every credit that the client holds for
+f. The block applies it in two steps: the cycle after the pulse reads the held
+count, the next cycle sets it to 0 and takes it off the claims and the total.
+From the pulse until that second step the flow is blocked, so its held count
+cannot move, no credit is issued to it and no cell of it is accepted. At most
+one flow may be flushed per cycle, which the register engine guarantees
+because each flush is a write of its own.
+
+The flush also catches the flow's cells that are inside the ingress:
+
+- words that were taken at the pins in the cycle of the pulse or earlier and
+  whose cell has not yet been checked are marked, and such a cell is dropped
+  as ``DROP_CREDIT`` because its credit is gone,
+- a cell already accepted and still in the word stage or the enqueue queue is
+  discarded instead of enqueued, and its claim ends. It still counts in
+  ``CELLS_IN`` or ``DROP_FRAMING`` like any other cell,
+- a cell whose enqueue handshake happens in the cycle of the pulse is in the
+  pool, and the assembler discards it with the other queued cells.
+
+Cells that the client sends after the pulse need a new credit. To tear a flow
+down, disable it first, so that no new credit is issued, and then flush it.
+
+Core reset
+~~~~~~~~~~
+
+Every register of the ingress is reset by ``core_rst_sync_n``. After a reset
+all counts are 0, ``cli_ready`` and ``cli_credit`` are 0, and the ingress holds
+no pool cell. The cells it held are not lost, because the buffer manager
+rebuilds the whole free list. ``cli_ready`` rises one cycle after
+``init_done``. No credit is issued until software enables a flow with a
+quota, since enables and quotas also reset to 0. Words and credits that were in flight when the reset came are
+gone. The client must forget its credits when the core resets.
+
+Model check
+~~~~~~~~~~~
+
+The credit protocol was model-checked before the register transfer level code
+was written, with the Murphi model ``model/murphi/credit.m`` (``make model``).
+It has two flows, a pool of three cells, quotas of 1 or 2 that may add up to
+more than the pool, a bus that holds two cells in flight and an enqueue queue
+of two entries. The client sends cells against its credits, badly framed cells
+with a credit, and cells of any flow number (one of them out of range) without
+a credit. The block picks and issues credits as described above, checks,
+finishes, enqueues or discards cells, keeps spare pool cells, and releases
+cells. Software may enable, disable and flush flows and reset the core, in at
+most two actions. It checks that:
+
+- the claims of every flow equal its held credits plus its cells inside the
+  block, and the total equals their sum,
+- the claims never exceed the pool, and the spare and free cells always cover
+  the held credits, so the pool never overflows,
+- no credit is issued to a disabled flow or beyond the quota,
+- a release always finds a cell of its flow, and a cell that the client sent
+  against a credit is never dropped for credit unless the client has sent
+  cells of that flow without a credit,
+- every enabled flow with a quota can get a credit again once software is
+  done, and the claims of a disabled, flushed flow fall to 0.
+
+The model explores 4.87 million states in about 65 seconds with four threads.
+It leaves out the following:
+
+- cycle timing, so the two-cycle lag of the eligibility marks and the skip of
+  recent flows are abstracted as a pick that a credit of the same flow ends,
+- the two-step flush, which it applies at once,
+- the words of a cell, so a cell that runs past its fourth word does not
+  swallow the next cell,
+- quota changes of an enabled flow, which take effect two cycles late,
+- more than two software actions, and data.
+
+Cases found by the model
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each case is also a scenario in the testbench.
+
+=== =========================================================================== ===========================================================================
+No. Case                                                                        Fix
+=== =========================================================================== ===========================================================================
+1   A credit pick made with quota 2 survives a disable, flush and re-enable     A pick lives at most two cycles and the issue stage checks enable and the
+    with quota 1, and the credit overruns the new quota.                        flush block. The rule relies on two writes to one flow being more than
+                                                                                three cycles apart.
+2   A cell sent before a flush waits in the FIFO, a new credit is issued after  Words in the input register and FIFO are marked by the flush and dropped
+    the flush, and the old cell uses it. The client's next cell, which has the  as ``DROP_CREDIT`` at their check.
+    credit, is then dropped.
+3   A client that sends a cell without a credit takes a credit it was given,    None in the block. The client's own count is corrected in the model, and
+    and its count drifts above the pool.                                        a drop is only an error for a client that kept the rules.
+=== =========================================================================== ===========================================================================
+
+Buffer manager
+--------------
+
+The buffer manager (``osm_bufmgr``) keeps the pool's 768 cells in linked
+lists: one free list and one queue for each flow. The next pointer of every
+cell is a 16-bit word in the link table, which is split over two 1024x8 macros
+(``u_link_lo`` holds bits 7:0, ``u_link_hi`` bits 15:8, and only pointer bits
+9:0 are used). The queue of a flow is described by word 0 (QUEUE) of its four
+words in the descriptor macro ``u_desc``: head, tail and fill. A five-stage
+pipeline reads and writes these descriptors. It is the only writer of word 0,
+and it also serves the three descriptor access ports, so that every read and
+write of the descriptor memory passes through one ordered stream.
+
+Both memories use port 1 for reads and port 0 for writes. A read presented in
+cycle t is registered by the macro at the next rising edge, and its data
+arrives after the falling edge of cycle t+1, in time for a capture register at
+the end of t+1. It returns every write presented before cycle t. A write
+presented in cycle t itself makes the read undefined, and a write presented
+in t+1 or later is missed. The bypass rules below cover exactly those writes.
+
+Descriptor pipeline
+~~~~~~~~~~~~~~~~~~~
+
+Stage 0 accepts at most one operation per cycle: an enqueue, a dequeue, or an
+access of one of the ports. Each operation moves down one stage per cycle and
+never stalls, so operations finish in the order in which they were accepted.
+Only stage 0 reads the descriptor macro, only stage 2 reads the link table for
+the pipeline, and only stage 4 writes either memory, so there are no port
+conflicts inside the pipeline.
+
+======= ============ ======================================================
+Stage   Cycle        Work
+======= ============ ======================================================
+0       t            Arbitrate. Read ``{flow, word}`` on the descriptor
+                     read port (not for an access write). Compare the
+                     address with the stage 4 write of this cycle.
+1       t+1          Macro read. The stage 2 register takes the stage 4
+                     write of this cycle if it hits, else the write saved
+                     in stage 0, else the macro data.
+2       t+2          Registered descriptor. A dequeue takes its cell from
+                     the head field, asserts ``deq_ack`` and reads the
+                     link table at the head. The descriptor is updated by
+                     a hitting stage 4 write.
+3       t+3          Link macro read. The descriptor is updated by a
+                     hitting stage 4 write. The dequeued cell is compared
+                     with the stage 4 link write.
+4       t+4          Update. The new word 0 of an enqueue or dequeue goes
+                     to the descriptor write port. An enqueue to a
+                     non-empty queue writes the link table. An access
+                     port gets its ``ack``, with ``rdata`` from the
+                     stage 4 register or with its write going to the
+                     write port.
+======= ============ ======================================================
+
+The updates in stage 4 use the registered descriptor of that stage:
+
+=========== ===============================================================
+Operation   New value of word 0 and link write
+=========== ===============================================================
+Enqueue c   fill 0: head c, tail c, fill 1, no link write.
+            Otherwise: tail c, fill + 1, link[old tail] = c.
+Dequeue     fill 1: fill 0, head and tail kept.
+            Otherwise: head = next pointer of the old head, fill - 1.
+Access      A write of word 1, 2 or 3 goes to the write port. A write of
+            word 0 is acknowledged and dropped.
+=========== ===============================================================
+
+The fill update therefore runs from the stage 4 register through the add or
+subtract and the head select to the write port in one cycle. The same value is
+the bypass data for the stages behind it.
+
+Bypass rules
+^^^^^^^^^^^^
+
+Every stage holds the full 9-bit descriptor address of its operation. In each
+cycle the stage 4 write (address and 32-bit data) is compared with stages 0 to
+3, and a stage that hits takes the written word in place of its own at the
+next edge. Stage 0 saves the word in a separate register, because the macro
+data of its read is undefined. Stage 1 gives the newest source priority: the
+write of this cycle, then the saved word, then the macro. An operation that
+reaches stage 4 therefore holds the value after every operation ahead of it.
+
+A dequeue needs the head in stage 2, two cycles before its own update. The
+only writes that it can miss there are those of the two operations ahead of it
+in stages 3 and 4. Neither can change the head of a queue that the dequeue is
+allowed to take: another dequeue is never that close (see Dequeue below), and
+an enqueue sets the head only on an empty queue. The assembler may dequeue only
+cells that it has counted in a fill that it read through ``asm_dsc``, and that
+read completes in stage 4 after every earlier enqueue. The register transfer
+level code asserts that a dequeue never finds a fill of 0 in stage 2.
+
+The link read of a dequeue is presented in stage 2 and can miss the link
+writes of enqueues in stage 4 during its stages 2 and 3. If such a write hits
+the dequeued cell, its data (the enqueued cell) is kept and replaces the link
+data in stage 4. This is the case in which an enqueue to a queue of one cell
+is in stage 4 while the dequeue of that cell is in stage 2 or 3. In the
+opposite order, where the dequeue empties the queue first, the enqueue finds
+fill 0 in its own stage 4 register and starts a new list without a link write.
+Link writes of the free list are never compared, because they only touch free
+cells.
+
+Free list
+~~~~~~~~~
+
+The free list is a first-in first-out list through the link table, with a
+head, a tail and a count of 0 to 768 in flip-flops. One cell popped from it is
+offered to the ingress on ``alloc_valid`` and ``alloc_cell``. The free list
+uses each link port only in a cycle in which the pipeline does not.
+
+========== =================================================================
+Operation  Rule
+========== =================================================================
+Pop        When the offer is empty or taken in this cycle. With two or more
+           cells the head is offered and its link is read, unless a dequeue
+           is in stage 2. The new head is registered from the macro two cycles
+           later, and no other pop starts in between. With one cell the head
+           is offered without a read, unless a release is accepted in the
+           same cycle.
+Release    ``rls_ready`` is low in a cycle in which an enqueue is in stage 4.
+           An accepted cell is appended: link[tail] = cell, or it becomes head
+           and tail of an empty list.
+========== =================================================================
+
+A pop reads a link only while the list holds two cells or more, so the link of
+the head was written in an earlier cycle and is never the tail that a release
+writes. While a release waits, stage 0 accepts no enqueue, so the wait ends
+once the enqueues already in the pipeline have passed stage 4.
+
+Arbitration
+~~~~~~~~~~~
+
+A dequeue wins stage 0 whenever ``deq_req`` is high and no dequeue is in
+flight. The enqueue and the three access ports share the remaining cycles in
+round robin: after a grant, the requester that follows the winner has the
+highest priority. ``enq_ready`` does not depend on ``enq_valid``. A request
+that has been granted is masked until its acknowledge.
+
+=========== ===============================================================
+Requester   Bound
+=========== ===============================================================
+Dequeue     ``deq_ack`` exactly 2 cycles after ``deq_req`` rises, one
+            dequeue every 3 cycles
+Access port ``ack`` 4 to 9 cycles after ``req`` rises
+Enqueue     accepted within 6 cycles, or 11 while a release waits
+Release     accepted within 6 cycles
+Allocation  a new cell is offered at most 3 cycles after a take while the
+            free list holds a cell
+=========== ===============================================================
+
+The access bound follows from the round robin: at most three other grants come
+first, and dequeues take at most two of any six consecutive cycles. The
+sustained load is one enqueue every 4 cycles, one dequeue and one release every
+4.6 cycles and the rate controller's pass, which keeps stage 0 busy in about
+half of all cycles and the link ports in under a third.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After a core reset a counter runs from 0 to 767, one step per cycle. Each step
+writes 0 to descriptor word ``counter`` (below 512) and the link ``counter`` to
+``counter + 1`` (below 767). In the next cycle the free list holds cells 0 to
+767 in order and ``init_done`` rises, 768 cycles after the reset is released.
+No request is acknowledged, no cell is offered and no release is accepted
+before then.
+
+Model check
+~~~~~~~~~~~
+
+The pipeline was model-checked before its register transfer level code was
+written, with the Murphi model ``model/murphi/bufmgr_pipeline.m`` (``make
+model``). The model follows this plan cycle by cycle: both macros with their
+read delay and undefined data on a same-address read and write, the stage
+registers and bypasses, the free list, the arbitration and the release wait.
+The environment takes and enqueues any cell it holds to any flow, reads fill
+through the assembler port, dequeues at most what it read, and releases any
+cell it holds in any later cycle, so every interleaving of requests is tried.
+It checks that:
+
+- a cell is owned by exactly one of the free list, one flow's queue, the
+  ingress and the assembler, and each hand-over starts from the right owner,
+- each dequeue returns the oldest cell of its flow,
+- a fill read through a port equals the cells of the flow, and a word 1 read
+  returns the last value written,
+- no undefined macro data is ever used,
+- from every state the environment can return all cells to the free list.
+
+The model leaves out the following, because they do not change the order of
+events that it checks:
+
+- its size is 2 flows and 3 cells, with fills of 0 to 3 and 1-bit data,
+- words 2 and 3 and the register port, which behave as word 1 and the rate
+  port,
+- the initialization, since the model starts from the built free list,
+- resets during operation,
+- data widths and timing inside a cycle.
+
+Cases found by the model
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The model passes with the plan as written: 61,697 states in about 20 seconds
+on four threads. Its first run failed on an error of the model itself (a
+release wrote the link of the new tail instead of the old one). To show that
+each rule is needed, the model was run once with each rule removed, and every
+such run failed. The failing cases below are cases of the testbench.
+
+=== ======================================================== ================================
+No. Case                                                     Rule that covers it
+=== ======================================================== ================================
+1   Flow holds one cell A. An enqueue of B to the flow is     Link bypass in stage 3
+    accepted, and a dequeue of the flow in the next cycle.
+    The link write A to B comes while the dequeue is in
+    stage 3.
+2   As case 1, with the dequeue in stage 2 while the          Link bypass in stage 2
+    enqueue writes the link (same-cycle read and write).
+3   An operation is accepted in the cycle in which stage 4    Saved write of stage 0
+    writes the same descriptor word (undefined read).
+4   Two operations on one flow accepted one cycle apart.      Stage 1 bypass, which also
+                                                              takes priority over the saved
+                                                              write
+5   A fill read accepted two cycles behind an enqueue of      Stage 2 and 3 bypass
+    the same flow.
+6   A release accepted while an enqueue to a non-empty        ``rls_ready`` low with an
+    queue is in stage 4.                                      enqueue in stage 4
+7   The free list holds one cell, the offer is taken and a    No last-cell pop in a cycle
+    release is accepted in the same cycle.                    with a release
+8   A pop with one cell in the list that reads the link       Pop reads only with two cells
+    (never written) of that cell.                             or more
+=== ======================================================== ================================
+
+Rate control and pacing
+-----------------------
+
+Two units decide which flow owns each slot of the line. The rate controller
+(``osm_rate``) runs once per control period and sets every flow's payload
+count, the number of containers that the flow sends in a period. The slot
+pacer (``osm_pacer``) spreads those counts over the slots of the period and
+answers each slot request of the assembler with one flow, an idle slot, or an
+idle slot that announces a flow's first count.
+
+This section gives the arithmetic of both units to the bit. The pacer's grant
+order follows from the period lengths and the counts since the core reset, so
+you can predict it exactly from the counts announced in the headers. The controller's
+counts also depend on the fill that it samples, which you can read from the
+descriptor memory at the moment given below.
+
+Periods and counts
+~~~~~~~~~~~~~~~~~~
+
+A control period is ``P`` slots. The slots of a period are numbered 0 to
+``P - 1``, and periods are numbered from 0 after a core reset. The pacer holds
+three counts for each flow:
+
+========= ===================================================================
+Count     Meaning during period n
+========= ===================================================================
+current   C(n), the containers that the flow sends in period n
+next      C(n+1), carried in the count field of the flow's containers in n
+staging   C(n+2), written by the rate controller's pass during period n
+========= ===================================================================
+
+The pacer issues ``rc_start`` in the cycle after it acknowledges slot
+``P - 80`` of a period, or slot 0 if ``P`` is 80 or less. The pass then reads the
+next counts, writes every flow's staging count exactly once, and ends with
+``rc_done`` and ``rc_period``, which is the period length for period n+1.
+
+At the end of period n, after slot ``P - 1`` has been acknowledged, the pacer
+waits until it has seen ``rc_done`` for the pass of period n. It then moves
+staging to next and next to current for every flow, loads ``rc_period`` as the
+new ``P`` (``period_cur``), reloads the accumulators and starts slot 0. If the
+pass has not finished, slot 0 is not acknowledged until it has, and the line
+sends line idle containers meanwhile.
+
+All counts are 0 after a core reset, ``P`` is 64, and the first period has
+index 0. A count computed in period n is therefore announced in period n+1 and
+used in period n+2, and no flow sends a container before period 2.
+
+Pacer
+~~~~~
+
+Accumulators
+^^^^^^^^^^^^
+
+Every flow f has an unsigned accumulator ``acc[f]`` of ``PW + FW - 1`` bits
+(18 at 64 flows, so ``AMAX`` = ``2**18 - 1``). The pacer works through the
+slots of a period in order. For each slot:
+
+#. At slot 0, every accumulator is first loaded with ``P - 1``.
+#. Every accumulator adds the flow's current count,
+   ``acc[f] = min(acc[f] + C[f], AMAX)``.
+#. A flow is due when ``acc[f] >= P``.
+#. If any flow is due, the pacer grants the due flow with the largest
+   accumulator and subtracts ``P`` from that accumulator. Only the granted
+   flow's accumulator changes.
+#. If no flow is due, the slot is idle.
+
+Ties between equal accumulators go to the first due flow in the cyclic order
+``g + 1, g + 2, .., NUM_FLOWS - 1, 0, .., g``, where ``g`` is the flow of the
+most recent grant. In other words the winner is the due flow with the largest
+key ``(acc[f], f > g, -f)`` compared element by element. ``g`` is
+``NUM_FLOWS - 1`` after a core reset, changes only with a grant, and is kept
+across period boundaries. Idle slots do not change it.
+
+Because the accumulator starts at ``P - 1``, a flow with a count of at least 1
+is due in slot 0, and by the end of slot ``P - 1`` it has become due exactly
+``C[f]`` times. The pacer grants whenever some flow is due, so every flow
+sends exactly its count in the period whenever the counts add up to at most
+``P``, which the rate controller guarantees. Under that rule no flow falls
+more than ``NUM_FLOWS - 1`` grants behind, so the saturation at ``AMAX`` is
+never reached. It exists only to keep the arithmetic defined.
+
+Giving the slot to the largest accumulator spreads a large count over the
+whole period. With ``P`` = 128, flow 0 at a count of 65 and 63 flows at 1,
+flow 0 takes every even slot and slot 127, so 32 of its 65 containers go out
+in the first half of the period. Plain round robin would have sent only one
+of them there.
+
+Period end
+^^^^^^^^^^
+
+After slot ``P - 1`` the accumulators are reloaded at the next slot 0, so
+whatever is still due is dropped. The pacer pulses ``ev_due_drop`` once at
+every period end, with ``ev_due_drop_count`` equal to the sum of the current
+counts less the number of flow slots granted in the period. The value is 0
+whenever the counts add up to at most ``P``.
+
+Announcements
+^^^^^^^^^^^^^
+
+A flow whose current count is 0 and whose next count is not 0 has no container
+in which to carry its first count. It is pending for an announcement until one
+idle slot of the period has announced it. An idle slot announces the pending
+flow with the lowest number, if there is one. The pacer then gives
+``slot_idle`` = 1, ``slot_announce`` = 1, ``slot_flow`` equal to that flow and
+``slot_next_count`` equal to its next count. The rate controller reserves an
+idle slot for every flow that it starts (see below), so every pending flow is
+announced in the period before its first container.
+
+Slot outputs
+^^^^^^^^^^^^
+
+The table gives the pacer's fields in the cycle of ``slot_ack``.
+
+===================== ================== ================= ==================
+Field                 Flow slot          Announcement      Plain idle slot
+===================== ================== ================= ==================
+``slot_idle``         0                  1                 1
+``slot_announce``     0                  1                 0
+``slot_flow``         granted flow       announced flow    0
+``slot_next_count``   granted flow's     announced flow's  0
+                      next count         next count
+``slot_period_start`` 1 in slot 0        as flow slot      as flow slot
+``slot_index``        0 to ``P - 1``     as flow slot      as flow slot
+``slot_period_index`` period number      as flow slot      as flow slot
+===================== ================== ================= ==================
+
+The period number counts modulo 65,536. ``ev_container`` pulses with each
+flow slot, ``ev_idle`` with each idle slot (announcements included), and
+``ev_period`` with slot 0.
+
+Rate controller
+~~~~~~~~~~~~~~~
+
+Pass order
+^^^^^^^^^^
+
+A pass first reads the next count of every flow through ``cnt_rd_flow`` and
+adds them up. It then visits the flows one at a time in the order ``r, r + 1,
+.., NUM_FLOWS - 1, 0, .., r - 1``. The first flow ``r`` is 0 after a core
+reset and advances by one flow at the end of every pass, so each flow is the
+first to draw on the headroom once in ``NUM_FLOWS`` periods.
+
+When a flow's turn comes, its enable bit is sampled. For an enabled flow the
+controller reads the flow's descriptor words in the order LIMITS, SHAPE, RATE
+and QUEUE. The fill is the value that the QUEUE read returns, so it is
+sampled in that cycle. The controller then stages the flow's count and
+writes its RATE word before it computes the next flow. For a disabled flow it
+reads nothing, stages a count of 0 and writes 0 to the RATE word.
+
+Pass state
+^^^^^^^^^^
+
+The controller keeps these values across one pass. Every comparison and
+subtraction below is done on signed values wide enough that nothing wraps.
+
+========== ==================================================================
+Value      Start of the pass
+========== ==================================================================
+``Pr``     the requested period ``period_req``, sampled at ``rc_start``
+``Pc``     the period in use ``period_cur``, sampled at ``rc_start``
+``S``      sum of the next counts C(n+1) of all flows
+``Ph``     ``Pr`` if ``S <= Pr``, otherwise ``Pc``. This is ``rc_period``.
+``H``      ``Ph - S``, the headroom for period n+2
+``A``      ``Ph - S``, the idle slots of period n+1 still free for announcements
+``G``      ``Pr - R``, where ``R`` is the demand left by the previous pass
+           (0 after a core reset)
+========== ==================================================================
+
+``H`` bounds the counts against the period that the pacer will load next, so
+the sum of the staged counts never exceeds ``Ph``. ``G`` measures the counts
+against the requested period and the provisioned minima, and drives the cuts.
+A shorter period is therefore applied only once the counts announced for it
+already fit.
+
+Per-flow arithmetic
+^^^^^^^^^^^^^^^^^^^
+
+The inputs of an enabled flow are:
+
+============ ====== ======== ===================================================
+Name         Bits   Format   Source
+============ ====== ======== ===================================================
+``fill``     10     unsigned QUEUE [11:2], cells in the pool
+``filt``     14     Q10.4    RATE [31:18], filtered fill
+``integ``    18     signed   RATE [17:0], integrator
+``minimum``  13     unsigned LIMITS [12:0]
+``maximum``  13     unsigned LIMITS [28:16]
+``target``   10     unsigned SHAPE [9:0], cells
+``kp``       4      unsigned SHAPE [19:16]
+``ki``       4      unsigned SHAPE [23:20]
+``c1``       13     unsigned next count of the flow, C(n+1)
+============ ====== ======== ===================================================
+
+``>>>`` below is an arithmetic right shift of a two's complement value, so it
+rounds toward minus infinity (``-5 >>> 1`` is -3). The controller computes, in
+order:
+
+#. Filter: ``filt_new = filt + (((fill << 4) - filt) >>> 2)``. The result
+   lies between the old value and ``fill << 4`` and always fits 14 bits.
+#. Error: ``e = filt_new - (target << 4)``, a Q10.4 value in 16 bits signed.
+   A fill above the target gives a positive error and asks for more
+   containers.
+#. Integrator candidate: ``integ_new = integ + e``, saturated to the 18-bit
+   signed range -131,072 to 131,071.
+#. Output: ``u = (e >>> kp) + (integ_new >>> ki)``, 19 bits signed.
+#. Range: ``x = max(minimum, min(u, maximum))``. The minimum wins if the
+   limits cross.
+#. Step: ``x = max(lo, min(x, c1 + 2))`` with ``lo = max(c1 - 2, 0)``. The step
+   limit wins over the range, so a count outside new limits walks toward them
+   by two a period.
+#. Headroom: ``x = min(x, c1 + H, max(c1, minimum) + max(G, 0))``, where
+   ``H`` is never negative. A flow below its minimum can rise toward it from
+   ``H`` alone, but any part of an increase above the minimum also needs
+   ``G``.
+#. Cut: if ``G < 0`` and ``c1 > minimum``, then
+   ``x = min(x, c1 - min(2, c1 - minimum, -G))``.
+#. Start: if ``c1 = 0``, ``x > 0`` and ``A = 0``, then ``x = 0``. The start
+   is delayed to a later period.
+#. The staged count is ``c2 = x``.
+
+Then the pass state is updated:
+
+- ``H = H - (c2 - c1)``
+- ``G = G - (max(c2, minimum) - max(c1, minimum))``
+- ``A = A - 1`` if ``c1 = 0`` and ``c2 > 0``
+- the demand of the next pass gains ``max(c2, minimum)``
+
+The integrator is kept only when the output was not clamped. If ``c2``
+equals ``u``, the RATE word is written with ``filt_new`` and ``integ_new``.
+Otherwise it is written with ``filt_new`` and the old ``integ``, so the
+integrator holds while the range, the step, the headroom, a cut or a delayed
+start limits the count.
+
+For a disabled flow ``c2`` is 0, the RATE word is written as 0, ``H`` and
+``G`` both gain ``c1``, and the demand of the next pass gains nothing.
+
+What the rules guarantee
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The staged counts add up to at most ``Ph``, the period loaded at the next
+  boundary, so the pacer sends every announced container.
+- Every count moves by at most two a period, and only a disabled flow drops
+  to 0 at once.
+- A flow that starts from 0 has an idle slot in the period before, because
+  ``A`` counts the idle slots of period n+1 and each start takes one.
+- While the demand ``R`` exceeds the requested period, flows above their
+  minimum are cut by up to two a period and no flow grows beyond its minimum.
+  With k flows above their minimum, a shorter period or a flow enabled on a
+  full line is reached after about ``(R - Pr) / (2 k)`` periods.
+
+Timing
+~~~~~~
+
+======================================== ===================================
+Quantity                                 Value
+======================================== ===================================
+Slot request to acknowledge              same cycle, when the decision is
+                                         ready
+Slot decision after the previous ack     7 cycles, 8 at a period start
+Pass start                               cycle after the ack of slot
+                                         ``P - 80``, or of slot 0 if ``P``
+                                         is 80 or less
+Pass length, ``rc_start`` to ``rc_done`` about ``80 + 64 * (5 L + 2)`` cycles
+                                         at 64 enabled flows, with L the
+                                         mean cycles that a descriptor
+                                         request is held, ack cycle
+                                         included
+======================================== ===================================
+
+The reads of one flow overlap the arithmetic of the flow before it, whose
+RATE word is written after those reads. A slot lasts 51.2 core cycles, so the
+pass has at least 79 slots (4,045 cycles) for ``P`` above 80 and ``P - 1``
+slots otherwise. With the access port's bound of 4 to 9 cycles from request
+to ack, ``L`` is 5 to 10 and the pass takes 1,800 to 3,410 cycles. At ``P`` =
+64 with every access at the bound it overruns by about four slots, and slot 0
+of the next period waits for ``rc_done``.
+
+Worked example
+~~~~~~~~~~~~~~
+
+The pacer example uses ``P`` = 8 for brevity (the hardware needs at least 64)
+and current counts of 4, 2 and 1 for flows 0, 1 and 2, with every other flow
+at 0 and ``g`` = 63 at the period start. All accumulators start at 7. The
+table gives the accumulators after the addition, the due flows and the grant.
+
+==== ======= ======= ======= ========= =======
+Slot acc[0]  acc[1]  acc[2]  Due       Grant
+==== ======= ======= ======= ========= =======
+0    11      9       8       0, 1, 2   0
+1    7       11      9       1, 2      1
+2    11      5       10      0, 2      0
+3    7       7       11      2         2
+4    11      9       4       0, 1      0
+5    7       11      5       1         1
+6    11      5       6       0         0
+7    7       7       7       none      idle
+==== ======= ======= ======= ========= =======
+
+Flow 0 sends 4 containers, flow 1 sends 2 and flow 2 sends 1, and slot 7 is
+idle. Had flows 0 and 1 both counted 4, slot 0 would have found both at 11,
+and flow 0 would have won as the first flow after ``g`` = 63.
+
+For the controller, take an enabled flow with ``fill`` = 40, ``filt`` = 512
+(32.0 cells), ``integ`` = 1000, ``target`` = 32, ``kp`` = 4, ``ki`` = 6,
+minimum 2, maximum 20 and ``c1`` = 10, with ``H`` = 5, ``G`` = 5 and ``A`` = 3.
+
+- ``filt_new = 512 + ((640 - 512) >>> 2) = 544`` (34.0 cells)
+- ``e = 544 - 512 = 32`` and ``integ_new = 1032``
+- ``u = (32 >>> 4) + (1032 >>> 6) = 2 + 16 = 18``
+- range gives 18, step gives ``min(18, 12) = 12``, headroom gives
+  ``min(12, 15, 15) = 12``, there is no cut and no start
+- ``c2 = 12``, which differs from ``u``, so the integrator holds and the RATE
+  word becomes ``{544, 1000}``, which is ``32'h0880_03E8``
+- ``H`` and ``G`` fall to 3 and ``A`` stays 3
+
+Container data path
+-------------------
+
+Containers are built in the core domain and sent in the line domain. The
+assembler (``osm_assembler``) takes one slot at a time from the pacer, reads
+the flow's descriptor, dequeues the cells and writes the 48 words of the
+container into the asynchronous FIFO (``osm_async_fifo``). The lane
+transmitter (``osm_lane_tx``) reads the FIFO from the framer's slot strobe and
+drives the four lanes. The core side runs ahead of the line and stalls when the
+FIFO is full, so in steady state every container waits in the FIFO for its
+line slot.
+
+Each FIFO word has 33 bits. Bit 32 is the start flag, which is 1 on header
+word 0 only, and bits 31:0 carry the word. The assembler writes exactly 48
+words for every container, header first.
+
+Assembler
+~~~~~~~~~
+
+The assembler has two parts that work on different containers. The front end
+prepares the next container: it takes the slot, reads the descriptor and
+dequeues the cells into a set of registers. The word pipeline writes the
+current container into the FIFO. When the pipeline decides word 47 of the
+current container and the next one is ready, the next one is copied into the
+current registers in the same cycle, so word 0 of the new container is decided
+in the following cycle and no cycle is lost between containers.
+
+Front end
+^^^^^^^^^
+
+The front end raises ``slot_req`` in the cycle after a hand-over and then works
+through the slot as the table shows. The tributary read and the dequeues run at
+the same time, because they use different ports.
+
+=================== ==========================================================
+Container kind      Front end work
+=================== ==========================================================
+Flow container      Read descriptor word 0 and take ``fill`` from bits 11:2.
+                    The valid cell count is the smaller of ``fill`` and 11.
+                    Then read word 3 for the tributary number (bits 31:24)
+                    and dequeue the valid cells one at a time.
+Announcement        Read word 3 of the announced flow. No cell is dequeued.
+Plain idle          Nothing is read. Tributary number and count are 0.
+=================== ==========================================================
+
+A flow that holds more than 11 cells keeps the rest for its next container.
+Because only the assembler dequeues, the valid count in the header is known
+before any payload word is written.
+
+With the buffer manager's bounds (``ack`` 4 to 9 cycles after ``req`` rises on
+the access port, ``deq_ack`` 2 cycles after ``deq_req`` rises and one dequeue
+every 3 cycles) and a slot acknowledged in the cycle of the request, the front
+end needs at most this many cycles for a container with 11 cells, counted from
+the hand-over:
+
+===================================== ====================
+Step                                  Cycle (worst case)
+===================================== ====================
+``slot_req`` high, ``slot_ack``       0
+Fill read acknowledged                10
+First dequeue acknowledged            13
+Eleventh dequeue acknowledged         43
+Next container ready                  44
+Hand-over needed by                   47
+===================================== ====================
+
+The tributary read is requested in cycle 11 and is acknowledged by cycle 20,
+well before the last dequeue. The front end therefore has 3 cycles of margin,
+and the assembler writes one container every 48 core cycles while the FIFO
+does not stall it. A slot lasts 51.2 core cycles, so the core side stays ahead
+of the line. The pacer has its next decision ready 10 cycles after an
+acknowledge, long before the front end asks again. If any of these latencies
+grows, the front end finishes late and the pipeline waits, which costs
+throughput but never corrupts a container.
+
+Word pipeline
+^^^^^^^^^^^^^
+
+The pipeline decides one word per cycle while ``fifo_full`` is low. A word is
+written into the FIFO four cycles after it is decided.
+
+======= =============================================================
+Cycle   Work for the word decided in cycle t
+======= =============================================================
+t       Classify the word (header, pool word or filler) and count it.
+t+1     ``pool_rd_en`` and ``pool_rd_addr`` for a pool word.
+t+2     Read in the pool's read mux.
+t+3     Select header word, pool data or 0. Update the header CRC.
+t+4     ``fifo_wr_en`` with the word.
+======= =============================================================
+
+Header words 0 to 2 are formed from the current container registers, which
+cannot change before word 47 is decided. The CRC is updated with one 32-bit
+word per cycle (``osm_crc16``), starting from ``16'hFFFF`` at word 0, and word
+3 carries the result in bits 15:0.
+
+Valid cells are read in dequeue order, four words each. A cell is queued for
+release in the cycle after its fourth read reaches the pool, so ``rls_valid``
+for the cell rises at least one cycle after the pool has taken the last read.
+The release queue holds two cells. The last word of a cell is not decided while
+the queue is full, which stalls the pipeline only while ``rls_ready`` stays
+low.
+
+Flush
+^^^^^
+
+A pulse on ``flow_flush[f]`` sets a pending bit for flow f. Flushes are served
+between containers. When the next container registers are free and a flush is
+pending, the front end waits until the current container has been decided,
+takes the lowest pending flow, clears its bit, reads its fill and dequeues that
+many cells. Each cell is released without a pool read. The front end then
+returns to slots. A flush pulse that comes while the flow is being flushed sets
+the bit again, so cells enqueued after the fill read are discarded by a second
+pass. Cells of the flow that already sit in a prepared container are sent.
+
+A flush takes about 3 cycles per queued cell, and no container is built
+meanwhile. Flushing a flow that holds many cells therefore costs line slots,
+which the lanes fill with line idle containers.
+
+Line reset seen by the assembler
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+While the line side of the FIFO is in reset, ``fifo_full`` is high and the
+pipeline stalls. Up to four words that were decided before ``fifo_full`` rose
+reach the FIFO while it is cleared and are dropped. After the release the
+pipeline goes on with the container that it was writing. Those words carry no
+start flag, so the lanes discard them. The container is lost, and its cells
+are released in the normal way because their reads were made. The next
+container is complete.
+
+Asynchronous FIFO
+~~~~~~~~~~~~~~~~~
+
+The FIFO holds 32 words of 33 bits in flip-flops. Each word register has its
+own clock gate (``osm_clock_gate``, with ``test_enable`` tied to ``scan_en`` so
+that every gated clock runs in shift mode), and the write pointer selects the
+gate to open. The lane side reads the word at its read pointer through a
+32-way multiplexer.
+
+Pointers are 6 bits, binary inside each domain and Gray coded across it. Each
+pointer crosses through ``osm_sync`` (two stages) and one more register that
+converts it back to binary. The line side reports empty when the two pointers
+are equal. The core side raises ``wr_full`` when it sees 28 words or more,
+because up to four words decided before ``wr_full`` is seen still arrive. A
+word that would overflow the FIFO is dropped, which the assembler never causes.
+
+Resets at the crossing
+^^^^^^^^^^^^^^^^^^^^^^
+
+Each side is reset asynchronously only by the reset of its own domain
+(``core_rst_sync_n`` for the write side, ``line_rst_sync_n`` for the read
+side). The other domain's reset reaches a side as a level through ``osm_sync``,
+so it asserts and releases at clock edges of that side. A side that sees the
+other reset clears itself synchronously and stays cleared until the other
+reset is released. The core side then holds its write pointer at 0 and reports
+full. The line side holds its read pointer at 0 and reports empty.
+
+================= ================================= ================================
+Reset             Core side                         Line side
+================= ================================= ================================
+``core_rst_n``    Reset at once. Write pointer 0.   Empty within 3 ``lclk`` edges,
+alone                                               read pointer 0 one edge later.
+                                                    Stays empty until the core
+                                                    reset has been released for 2
+                                                    to 3 ``lclk`` edges.
+``lrst_n`` alone  Full within 3 ``core_clk``        Reset at once. Read pointer 0.
+                  edges, write pointer 0 one edge
+                  later. Stays full until the line
+                  reset has been released for 2 to
+                  3 ``core_clk`` edges.
+Both              Each side stays cleared until     As for the core side.
+                  both resets are released.
+================= ================================= ================================
+
+An asynchronous reset moves the Gray pointer of its side by several bits at
+once, and the other side samples it at any phase. The pointer path has three
+stages and the reset path two, and the reset input of the synchronizer changes
+before the pointer that the same reset clears. The other side therefore sees
+the reset no later than the first moved pointer bit, and a moved pointer is
+never used. A synchronous clear happens only while the other side is held in
+reset, so its pointer synchronizer is not sampling. To keep this order in the
+layout, the two reset crossings (into ``u_line_ready`` and ``u_core_ready``)
+must arrive within one destination clock period of the pointer crossings. A
+maximum delay of 10 ns on the reset crossings does this with margin.
+
+A reset must stay low long enough for the other side to clear its pointer
+before the reset side's synchronizer starts to sample it again. The other side
+clears its pointer within 4 of its own clock edges of the assertion, which is
+at most 51.2 ns (4 ``lclk`` cycles) or 48 ns (4 ``core_clk`` cycles). Every
+reset port must therefore stay low for at least 52 ns. The specification's
+minimum of 100 ns covers this. After both resets are released, the first word
+that the lane side can read is the first word that the core side writes.
+
+Lane transmitter
+~~~~~~~~~~~~~~~~
+
+``fr_slot`` and ``fr_period`` are captured in plain flip-flops with no logic
+in front of them. These flops sit on the early branch of the ``lclk`` tree.
+``tx_data`` and ``tx_ctl`` come straight from their launch flops, which sit at
+the lane pins. The four ``tx_ctl`` flops carry the same value, one per lane,
+and must not be merged by synthesis.
+
+If ``fr_slot`` is sampled high at edge k and the strobe is accepted, the
+words leave with this timing:
+
+=========== ===============================================================
+Edge        Event
+=========== ===============================================================
+k           ``fr_slot`` and ``fr_period`` captured.
+k+1         Strobe accepted, word counter at 0.
+k+2         Word 0 chosen from the FIFO head (or the line idle word) and
+            registered in the stage register.
+k+3         Word 0 launched with ``tx_ctl`` = ``4'b1111``.
+k+3+j       Word j launched (j = 1 to 47), fetched from the FIFO at edge
+            k+2+j.
+=========== ===============================================================
+
+The latency from strobe to word 0 is therefore 3 ``lclk`` cycles. A strobe at
+edge k+48 starts the next container at edge k+51 with no gap. ``tx_data`` and
+``tx_ctl`` are 0 between containers and while ``lrst_n`` is low.
+
+Choice at a slot
+^^^^^^^^^^^^^^^^
+
+At word 0 the lane transmitter looks at the FIFO head and sends the container
+there if the head is a start word and the period rule below allows it. In
+every other case it sends a line idle container (word 0 ``32'h5000_0000``,
+word 3 ``32'h0000_6EE9``, all other words 0) and flips ``idle_toggle`` once.
+
+Whenever the lane transmitter is not reading a container from the FIFO, it
+discards head words that carry no start flag, one per cycle. These are the
+remains of a container that was cut by a reset or an underrun. A start word is
+never discarded.
+
+Period-start hold
+^^^^^^^^^^^^^^^^^
+
+A container with the period-start bit (word 0 bit 31) is held at the head
+until a slot whose strobe comes with ``fr_period``. Line idle containers are
+sent meanwhile. If a slot with ``fr_period`` finds a start word without the
+bit, the core is behind the line. That container is sent, and the next
+period-start container is sent at the first slot at which it is at the head,
+without waiting for ``fr_period``. An empty FIFO at a slot with ``fr_period``
+does not release the hold. After ``lrst_n`` a period-start container waits for
+``fr_period``.
+
+With equal period lengths that are offset by one slot with the core behind, this
+rule keeps the offset. Every period-start container then goes out one slot
+after ``fr_period``.
+
+Errors
+^^^^^^
+
+=========================== ==================================================
+Event                       Action
+=========================== ==================================================
+``fr_slot`` less than 48    Ignored, and ``error_toggle`` flips.
+cycles after the last
+accepted strobe
+FIFO empty when a word of   Words 0 are sent for the rest of the container,
+the container is due        ``error_toggle`` flips, and the late words are
+                            discarded up to the next start flag.
+Start flag where a middle   Treated as an underrun. The start word stays at
+word is due                 the head for the next slot.
+=========================== ==================================================
+
+An early strobe and an underrun can come in the same cycle. A small backlog
+then makes ``error_toggle`` flip in two consecutive cycles, so the register
+engine counts both. The core side runs ahead of the line and the assembler
+writes a container without gaps once word 0 is written, so an underrun does
+not happen in normal operation.
+
+Register access
+---------------
+
+The registers are reached through an AHB-Lite slave (``osm_ahb_slave``) on
+``hclk``. ``ID``, ``CONFIG`` and ``STATUS`` live in the slave. Every other
+register lives in the register engine (``osm_regs``) on ``core_clk``, which
+also holds the per-flow provisioning flip-flops, the sum of the enabled flows'
+minima and the event counters. The slave passes each access to a core register
+across the clock boundary in a four-phase request and acknowledge handshake.
+The register map and the field layout are given in the interface document,
+section Registers. This part describes how the two units carry an access out,
+how long it takes, and what each reset does to it.
+
+Bus side
+~~~~~~~~
+
+The slave registers ``haddr``, ``hwrite`` and ``hsize`` at the edge that
+samples the address phase (``hsel``, ``hready`` and ``htrans[1]`` all 1) and
+decodes them in the following cycle. ``hrdata``, ``hreadyout`` and ``hresp``
+come straight from flip-flops, so no input reaches an output in the same
+cycle. Every access therefore has at least one wait state. ``hreadyout`` is 1
+whenever no transfer is in its data phase. ``SEQ`` is treated like
+``NONSEQ``. ``hwdata`` is taken in the first cycle of the data phase.
+
+An ERROR response is always the two-cycle AHB-Lite response: ``hresp`` is 1
+with ``hreadyout`` at 0, then ``hresp`` is 1 with ``hreadyout`` at 1. The
+master may drop the next transfer during the first of these cycles.
+
+Handshake to the core
+~~~~~~~~~~~~~~~~~~~~~
+
+=============== ========= ==========================================================
+Signal          Direction Meaning
+=============== ========= ==========================================================
+``bus_req``     to core   an access is waiting, level
+``bus_write``   to core   the access is a write, stable while ``bus_req`` is 1
+``bus_addr``    to core   ``haddr[11:2]``, stable while ``bus_req`` is 1
+``bus_wdata``   to core   write data, stable while ``bus_req`` is 1
+``bus_ack``     to slave  the core has finished, level
+``bus_error``   to slave  the answer is ERROR, stable while ``bus_ack`` is 1
+``bus_rdata``   to slave  read data, stable while ``bus_ack`` is 1
+``core_ready``  to slave  the core is out of reset and initialized
+``fab_rst_n``   to core   the slave's synchronized reset
+=============== ========= ==========================================================
+
+``bus_req``, ``bus_ack``, ``core_ready`` and ``fab_rst_n`` each pass through a
+two-flop synchronizer (``osm_sync``) in the receiving domain. The data fields
+are not synchronized. They are sampled only after the level that guards them
+has passed its synchronizer, so they have been stable for at least two cycles
+of the receiving clock. Their paths are bounded by the crossing limit of
+12.0 ns.
+
+An access to a core register runs in four phases:
+
+#. The slave sets the fields and raises ``bus_req``.
+#. The register engine sees the request, copies the fields into its own
+   registers, carries the access out, sets ``bus_rdata`` and ``bus_error`` and
+   raises ``bus_ack``.
+#. The slave sees the acknowledge, takes the answer, drops ``bus_req`` and ends
+   the AHB transfer with OKAY or ERROR.
+#. The register engine sees the request low and drops ``bus_ack``.
+
+The slave raises no new request until it has seen ``bus_ack`` low, so the
+fourth phase of one access can overlap the AHB side of the next. While the
+slave sees ``core_ready`` at 0, an access to a core register gets ERROR at
+once and no request is raised.
+
+Access time
+~~~~~~~~~~~
+
+The access time T is counted in ``hclk`` cycles from the edge that samples
+the address phase to the edge that ends the transfer, so a transfer without
+wait states would have T = 1. The table assumes ``hclk`` at 20 ns and
+``core_clk`` at 12 ns.
+
+=================================================== ======================
+Access                                              T (hclk cycles)
+=================================================== ======================
+``ID``, ``CONFIG``, ``STATUS``                      2
+any access that breaks a static rule (see below)    3
+core register while the slave sees ``core_ready`` 0 3
+core register                                       at most
+                                                    ceil((168 + 12 N) / 20) + 5
+=================================================== ======================
+
+N is the number of ``core_clk`` cycles that the register engine spends on the
+access, from its first decode cycle to the cycle before ``bus_ack`` rises. D
+is the bound of the buffer manager's descriptor port, counted from the first
+cycle of ``dsc_req`` to the cycle of ``dsc_ack``, both included.
+
+=========================================================== ============================
+Core access                                                 N
+=========================================================== ============================
+``PERIOD``, ``PERIOD_ACTIVE``, counters, ``CTRL`` read      1
+``LIMITS``, ``SHAPE`` and ``STATE`` read, ``SHAPE`` write   1 + D
+``LIMITS`` write                                            3 + 2 D
+``CTRL`` write                                              4 + max(``NUM_FLOWS`` + 3, D)
+=========================================================== ============================
+
+The constant 168 ns covers the two synchronizers with one cycle of metastable
+settling each, the slave's decode cycle and its response cycles. The last term
+of 5 cycles is the wait for the previous core access to finish its fourth
+phase, which only an access that follows a core access closely sees. With
+``NUM_FLOWS`` = 64, a ``CTRL`` write takes at most 56 cycles and a counter
+read at most 14, provided D stays below 67. In the unit testbench, with D up
+to 42, the longest accesses seen were 9 cycles for a core register, 34 for a
+descriptor read, 57 for a ``LIMITS`` write and 52 for a ``CTRL`` write.
+
+Resets
+~~~~~~
+
+Each side leaves reset through its own reset synchronizer. The handshake is
+returned to idle by either reset, and no access is ever carried out twice.
+
+Core reset alone
+^^^^^^^^^^^^^^^^
+
+``core_rst_n`` clears the register engine at once, ``core_ready`` and
+``bus_ack`` included. The slave sees ``core_ready`` fall and ends an access
+that is waiting for the core with ERROR, within 6 ``hclk`` cycles of the
+assertion. If the core had already acknowledged the access, the slave may see
+the acknowledge first and end the access normally. Either way the reset then
+clears whatever the access wrote. ``bus_rdata`` and ``bus_error`` are the only
+flip-flops of the register engine without a reset, so that an answer on its
+way to the slave is never replaced by cleared data.
+
+While the slave sees ``core_ready`` at 0, every core register access ends with
+ERROR after T = 3, and ``STATUS.core_reset_seen`` is held at 1. This lasts
+from the assertion of ``core_rst_n`` until ``init_done`` rises after its
+release (at most 2,000 ``core_clk`` cycles) plus the synchronizer. ``ID``,
+``CONFIG`` and ``STATUS`` answer normally throughout. An access in the first
+cycle after ``core_rst_n`` rises therefore gets ERROR, and an access in the
+first cycle in which ``STATUS.core_ready`` reads 1 is carried out. The
+register engine takes a request only while it is ready, and a request that
+was raised before the reset is dropped by the slave long before the core has
+initialized, so it is never carried out.
+
+A core reset clears every provisioning field, the sum of minima and the
+counters, and sets ``PERIOD`` to 64. After it you must provision again, and
+then write 1 to ``STATUS.core_reset_seen`` to clear it.
+
+Fabric reset alone
+^^^^^^^^^^^^^^^^^^
+
+``hresetn`` resets the slave. While it is low, ``hreadyout`` is 1 and
+``hresp`` is 0, and an access in flight is abandoned. The register engine sees
+``fab_rst_n`` low through its synchronizer and raises ``bus_ack`` at once if
+it is busy, although the access is not finished. It finishes the work in hand,
+including a descriptor access that it has started, and drops ``bus_ack`` only
+when the work is done and ``bus_req`` is low. An abandoned write may
+therefore take effect or not, and it is never repeated.
+
+The slave's acknowledge synchronizer resets to 1, so after the reset the
+slave raises no request until it has seen ``bus_ack`` low. For this the
+register engine must have raised its acknowledge before the slave samples it,
+which the minimum reset length of 100 ns guarantees: the engine reacts within
+4 ``core_clk`` cycles, and the slave samples no earlier than two ``hclk``
+cycles after the release.
+
+The slave leaves reset at the second rising edge of ``hclk`` after ``hresetn``
+rises. The first address phase that it takes is the one sampled at the third
+edge, and the master must not start a transfer before that edge, because the
+slave would answer it with ``hreadyout`` at 1 without carrying it out. An
+access in that first cycle is carried out normally. It can wait for the rest
+of an abandoned access, at most the time of a ``CTRL`` write.
+``STATUS.core_reset_seen`` reads 1 after a fabric reset, because the slave
+cannot tell whether the core was reset while it was itself in reset. Core
+state is kept.
+
+Both resets
+^^^^^^^^^^^
+
+With both resets together the core behaves as after a core reset alone, and
+the slave answers core registers with ERROR until it sees ``core_ready``.
+
+ERROR rules
+~~~~~~~~~~~
+
+Bits outside the fields are ignored on a write and read as 0. An access that
+breaks one of these rules gets ERROR and changes nothing. The slave checks the
+static rules itself, without the core.
+
+==================================== =======================================================
+Access                               ERROR when
+==================================== =======================================================
+any                                  ``hsize`` is not 2, or ``haddr[1:0]`` is not 0
+any                                  the address is not in the register map
+write                                to ``ID``, ``CONFIG``, ``PERIOD_ACTIVE`` or ``STATE``
+per-flow register                    the flow is at or above ``NUM_FLOWS``
+core register                        the slave sees ``core_ready`` at 0
+``PERIOD`` write                     P = ``hwdata[12:0]`` is below 64 or ``NUM_FLOWS``,
+                                     above 4,096, or below the sum of minima
+``CTRL`` write                       the quota is above 768
+``CTRL`` write that enables a flow   the flow's minimum is 0, or the sum of minima plus the
+                                     flow's minimum is above ``PERIOD``
+``CTRL`` write                       the share total is above 768 and the write raises the
+                                     flow's own share
+``LIMITS`` write                     the minimum is 0, the minimum is above the maximum, or
+                                     the maximum is above 4,096
+``LIMITS`` write to an enabled flow  the sum of minima less the old minimum plus the new one
+                                     is above ``PERIOD``
+``SHAPE`` write                      the target fill is above 768
+==================================== =======================================================
+
+The sum of minima is a register that always equals the sum of the
+``LIMITS`` minima of the enabled flows. A ``CTRL`` write reads the flow's
+minimum from descriptor word 2 and adds or subtracts it when the enable
+changes. A ``LIMITS`` write reads the old minimum first and moves the sum in
+the cycle in which the descriptor write is acknowledged, so the sum and the
+descriptor memory never disagree.
+
+The share of a flow is the larger of its quota and its claimed cells
+(``flow_claims``), or 0 for a disabled flow. For a ``CTRL`` write to flow f the
+register engine scans every flow, one a cycle, while the access waits. The
+share total is the sum of the other flows' shares plus the share that flow f
+would have after the write. A flow's share can only fall between writes,
+because claims only grow while they are below the quota, so the scan never
+understates the total while traffic goes on. The total can therefore only
+exceed 768 through the write in hand, and a write that does not raise the
+flow's share, such as a disable, a flush or a lower quota, is never refused
+for it. A ``CTRL`` write with bit 1 set pulses ``flow_flush`` for the flow
+for one cycle, in the same cycle in which the enable and quota change.
+
+Counters
+~~~~~~~~
+
+The ten counters are 32 bits wide and wrap around. A core reset clears them
+all, and a write of any value to a counter clears that counter alone. A clear
+wins over an event in the same cycle. A read returns the value in the cycle in
+which the register engine decodes the access.
+
+``DUE_DROPPED`` adds ``ev_due_drop_count`` for each ``ev_due_drop`` pulse, and
+the other core counters add one for each pulse of their event. ``LINE_IDLE``
+and ``LINE_ERRORS`` count changes of the lanes' ``idle_toggle`` and
+``error_toggle`` after a two-flop synchronizer. Each level must therefore last
+at least two ``core_clk`` cycles, which one change per container easily
+meets. Changes within three ``core_clk`` cycles after a core reset are not
+counted, so a toggle that is 1 when the core leaves reset is no event. A
+line reset that returns a toggle from 1 to 0 counts as one event.
+
+Floorplan
+---------
+
+The outline is 2:1 with its long side on the south edge, where the framer,
+the aggregator and the fabric sit. Utilization is standard-cell area without
+taps, fill and decap, plus macro area, over the core area. The nine macros
+take 2.398 mm2. At 32 flows the placed logic takes 0.423 mm2, so a core of
+6.307 mm2 (3,571 by 1,787 um) gives 44.7%, against the target of 45%.
+
+============= ============================================================
+Band          Contents
+============= ============================================================
+South, 700 um All logic, under the pins that it serves: AHB slave at the
+              west end, ingress and buffer manager, the read mux and its
+              capture register at the pool's centroid, pacer and assembler,
+              then FIFO and lane transmitter toward the lane pins.
+Macro row 1   P0, P1, L0, P2, P3, mirrored so that the read port (port 1,
+              on the macros' north edge in their views) faces the logic.
+Channel 60 um Row 1's write ports and row 2's read ports.
+Macro row 2   D, P4, L1 (above L0), P5, mirrored as row 1.
+North, 118 um Row 2's write ports, along the core edge.
+============= ============================================================
+
+Macros stand 60 um apart and about 62 um from the core's west and east
+edges, so no row piece is shorter than 14 um and every row gets taps. Each
+macro's top edge lies 0.8 um above a multiple of 6.9 um, which keeps its pins
+on the routing grid. Soft placement blockages cover the macro rows and the
+channels, so that the placer keeps logic in the south band.
+
+All 198 pins are on met2 along the south edge in the frozen order: test port,
+AHB-Lite, client bus with ``core_clk`` and ``core_rst_n`` at its east end,
+lanes 0 to 3 (each as ``tx_data[8i+3:8i]``, ``tx_fclk[i]``,
+``tx_data[8i+7:8i+4]``, ``tx_ctl[i]``), then ``lclk``, ``lrst_n``,
+``fr_slot`` and ``fr_period``.
+
+Signals use met1 to met4. The power grid has met1 rails, met4 straps and met5
+straps, because met5 carries the chip's power. Each macro's met4 ring is
+reached from the met5 straps. Static IR drop must stay within 3% per rail
+with 3 mW for each SRAM.
+
+Scan
+----
+
+Scan is full scan with muxed-D flip-flops, inserted after the floorplan and
+stitched by location after the first global placement. There are eight chains:
+six on ``core_clk``, one on ``lclk`` and one on ``hclk``, so no chain crosses a
+clock domain. No chain ends on a synchronizer's first stage. Clock gates use
+``sky130_fd_sc_hd__sdlclkp`` behind ``osm_clock_gate``, with ``scan_en`` as the
+test enable so that every gated clock runs while shifting.
