@@ -6,8 +6,8 @@ design = "design.json"
 # The netlist of synthesis, and the routed design and GDS of the later stages
 [files]
 synth = "build/synth/osm_top.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/10_fill.def"
+gds = "build/flow/osm_top.gds"
 
 [[mode]]
 name = "func"
@@ -45,9 +45,9 @@ reason = "Gray FIFO pointers, the four-phase request and acknowledge levels, the
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_rst.meta", "u_core_rst.sync"]
+to = ["u_core_rst.meta", "u_core_rst.sync", "u_event_rst.meta", "u_event_rst.sync"]
 modes = ["func"]
-reason = "core reset, asserted at once and released through osm_reset_sync"
+reason = "core reset, asserted at once and released through osm_reset_sync in the core domain, and in the line domain for the lane event toggles"
 
 [[crossing]]
 scheme = "reset"
@@ -65,7 +65,7 @@ reason = "fabric reset, asserted at once and released through osm_reset_sync"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_rst.sync", "u_line_rst.sync", "u_fab_rst.sync"]
+from = ["u_core_rst.sync", "u_line_rst.sync", "u_fab_rst.sync", "u_event_rst.sync"]
 modes = ["func"]
 reason = "either reset clears both sides of the async FIFO and the register handshake, and each side leaves reset through its own synchronizer"
 
