@@ -20,6 +20,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Hold the resets released while shifting. With test_mode at 1 they reach the flops past their
+# synchronizers, so a reset input would otherwise be timed as data into every domain.
+set_case_analysis 1 [get_ports {core_rst_n lrst_n hresetn}]
+
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
@@ -38,11 +42,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 source /opt/signoff/sdc.tcl
 
 # Inputs and outputs of each domain, the lanes and the scan chains among them
-set domain_inputs(core_clk) [get_ports {cli_valid cli_data[*] cli_flow[*] cli_last core_rst_n}]
+set domain_inputs(core_clk) [get_ports {cli_valid cli_data[*] cli_flow[*] cli_last}]
 set domain_outputs(core_clk) [get_ports {cli_ready cli_credit cli_credit_flow[*]}]
-set domain_inputs(hclk) [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set domain_inputs(hclk) [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set domain_outputs(hclk) [get_ports {hrdata[*] hreadyout hresp}]
-set domain_inputs(lclk) [get_ports {lrst_n fr_slot fr_period}]
+set domain_inputs(lclk) [get_ports {fr_slot fr_period}]
 set domain_outputs(lclk) [get_ports {tx_data[*] tx_ctl[*]}]
 
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk lclk hclk}
