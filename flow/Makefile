@@ -35,7 +35,8 @@ define stage
 endef
 
 .PHONY: views synth floorplan scan_swap global_place scan_stitch detail_place timing flow flow-ci equiv-ci \
-    early-ci floorplan-check-ci
+    early-ci floorplan-check-ci clock_tree clock_repair global_route detail_route fill final_timing gds \
+    picture layout
 
 MACRO_VIEW_FILES = $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(VIEWS)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef \
     $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(VIEWS)/sky130_sram_1kbyte_1rw1r_8x1024_8.lib
@@ -67,6 +68,45 @@ timing: detail_place
 	@cat $(FLOW_BUILD)/reports/clocks.rpt $(FLOW_BUILD)/reports/pool_read.rpt
 
 flow: timing
+
+# Clock trees, routing, fill and GDS
+CLOCK_TCL = flow/clock_checks.tcl
+TIMED_TCL = $(CLOCK_TCL) flow/corners.tcl flow/slack_report.tcl
+GDS = $(FLOW_BUILD)/osm_top.gds
+LAYOUT_BUILD ?= build/layout
+PICTURE_RUN = env QT_QPA_PLATFORM=offscreen openroad -exit
+
+clock_tree: detail_place
+	$(call stage,clock_tree,$(SETUP) flow/clock_tree.tcl $(CLOCK_TCL) $(FUNC_SDC) $(FLOW_BUILD)/5_detail_place.odb,$(FLOW_BUILD)/6_clock_tree.def $(FLOW_BUILD)/reports/clock_tree.rpt,$(PNR_RUN) flow/clock_tree.tcl)
+	@head -40 $(FLOW_BUILD)/reports/clock_tree.rpt
+
+clock_repair: clock_tree
+	$(call stage,clock_repair,$(SETUP) flow/clock_repair.tcl $(TIMED_TCL) $(FUNC_SDC) $(FLOW_BUILD)/6_clock_tree.odb,$(FLOW_BUILD)/7_clock_repair.def,$(PNR_RUN) flow/clock_repair.tcl)
+	@cat $(FLOW_BUILD)/reports/clock_repair.slack.rpt
+
+global_route: clock_repair
+	$(call stage,global_route,$(SETUP) flow/global_route.tcl $(TIMED_TCL) $(FUNC_SDC) $(MACRO_VIEW_FILES) $(FLOW_BUILD)/7_clock_repair.odb,$(FLOW_BUILD)/8_global_route.def $(FLOW_BUILD)/8_global_route.guide,$(PNR_RUN) flow/global_route.tcl)
+	@cat $(FLOW_BUILD)/reports/global_route.slack.rpt
+
+detail_route: global_route
+	$(call stage,detail_route,$(SETUP) flow/detail_route.tcl $(CLOCK_TCL) $(FUNC_SDC) $(FLOW_BUILD)/8_global_route.odb $(FLOW_BUILD)/8_global_route.guide,$(FLOW_BUILD)/9_detail_route.def,$(PNR_RUN) flow/detail_route.tcl)
+
+fill: detail_route
+	$(call stage,fill,$(SETUP) flow/fill.tcl $(FLOW_BUILD)/9_detail_route.odb,$(FLOW_BUILD)/10_fill.def $(FLOW_BUILD)/10_fill.v,$(PNR_RUN) flow/fill.tcl)
+
+# Extracted timing of the final database, one corner to a session
+final_timing: fill
+	$(call stage,final_timing_slow,$(SETUP) flow/final_timing.tcl $(TIMED_TCL) $(FUNC_SDC) $(FLOW_BUILD)/10_fill.odb,$(FLOW_BUILD)/reports/final_slow.slack.rpt,REPORT_CORNER=slow $(PNR_RUN) flow/final_timing.tcl)
+	$(call stage,final_timing_fast,$(SETUP) flow/final_timing.tcl $(TIMED_TCL) $(FUNC_SDC) $(FLOW_BUILD)/10_fill.odb,$(FLOW_BUILD)/reports/final_fast.slack.rpt,REPORT_CORNER=fast $(PNR_RUN) flow/final_timing.tcl)
+
+gds: fill
+	$(call stage,gds,scripts/gds_merge.py $(FLOW_BUILD)/10_fill.def $(MACRO_VIEW_FILES),$(GDS),python3 scripts/gds_merge.py $(FLOW_BUILD)/10_fill.def $(VIEWS) $(GDS))
+
+picture: fill
+	@mkdir -p $(LAYOUT_BUILD)
+	$(call stage,picture,scripts/layout_picture.tcl $(FLOW_BUILD)/10_fill.def,$(LAYOUT_BUILD)/routed.png,env PICTURE_DEF=$(FLOW_BUILD)/10_fill.def PICTURE_VIEWS=$(VIEWS) PICTURE_PNG=$(LAYOUT_BUILD)/routed.png $(PICTURE_RUN) scripts/layout_picture.tcl)
+
+layout: final_timing gds picture
 
 # For CI: the flow through placement, which stops on an untimed endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply; then equivalence of its netlist, the early

@@ -1,0 +1,35 @@
+# Timing repair after the clock trees
+
+source flow/setup.tcl
+source flow/corners.tcl
+source flow/clock_checks.tcl
+source flow/slack_report.tcl
+set_mode func
+use_corners {slow fast}
+read_db $build/6_clock_tree.odb
+source $wire_values
+
+read_tree_constraints
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+estimate_parasitics -placement
+
+# Repair limits, then setup at ss and hold at both corners. The lane launch paths and forwarded
+# clocks are dont_touch from the tree stage, since their window was set by hand with one corner
+# loaded.
+repair_design
+repair_timing -setup -setup_margin 0.1
+
+# Repair hold and removal in the shift mode too, where the reset inputs release against the tree.
+# Setup repair ran on the functional mode alone, because in the shift mode the crossing bound of
+# 12 ns already lies below the reset input's delay of 10 ns plus the tree, which no layout meets.
+add_shift_scenes {slow fast}
+repair_timing -hold -hold_margin 0.1
+
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+report_slacks clock_repair {slow fast shift_slow shift_fast} "Slack after the tree and repair, placement wires"
+
+write_db $build/7_clock_repair.odb
+write_def $build/7_clock_repair.def

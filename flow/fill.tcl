@@ -1,0 +1,31 @@
+# Filler cells and the final database
+
+source flow/setup.tcl
+read_db $build/9_detail_route.odb
+source $wire_values
+
+# Fill every gap in the rows with plain filler. No decap cells here: added after routing they can
+# break spacing to the wires.
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+
+# Check that every supply pin is joined, fillers included
+set block [ord::get_db_block]
+set open 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open
+        }
+    }
+}
+if {$open > 0} {
+    error "supply: $open supply pins not connected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/10_fill.odb
+write_def $build/10_fill.def
+write_verilog $build/10_fill.v
