@@ -67,13 +67,32 @@
     "files": [
       "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
       "tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v",
+      "tb/models/sky130_fd_sc_hd__clkbuf_4.v",
+      "tb/models/sky130_fd_sc_hd__clkdlybuf4s25_1.v",
+      "tb/models/sky130_fd_sc_hd__sdlclkp_4.v",
+      "tb/osm_tb_pkg.sv",
       "tb/osm_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/crc_vectors.hex",
+      "tests/cases/pacer_case1.hex",
+      "tests/cases/pacer_case2.hex",
+      "tests/cases/pacer_case3.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1 +verilator+rand+reset+2",
+      "+test=resets +seed=2 +verilator+rand+reset+2",
+      "+test=sweep_line +seed=3 +verilator+rand+reset+2",
+      "+test=sweep_core +seed=4 +verilator+rand+reset+2",
+      "+test=sweep_fabric +seed=5 +verilator+rand+reset+2",
+      "+test=credits +seed=6 +verilator+rand+reset+2",
+      "+test=reprovision +seed=7 +verilator+rand+reset+2",
+      "+test=overload +seed=8 +verilator+rand+reset+2",
+      "+test=pacer_spread +seed=9 +verilator+rand+reset+2",
+      "+test=period_shrink +seed=10 +verilator+rand+reset+2",
+      "+test=line_stall +seed=11 +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },
