@@ -81,6 +81,15 @@ While ``core_rst_n`` is low or the core initializes, no cell is accepted and
 no credit is issued. While ``hresetn`` is low, ``hreadyout`` is 1 and
 ``hresp`` is 0.
 
+A reset ends when its domain's synchronizer releases it, at the second rising
+edge of the domain's clock after the reset input rises. The first transfer on
+a port may be sampled at the third edge. For the AHB-Lite slave this means
+that the master must not start an address phase before the third rising edge
+of ``hclk`` after ``hresetn`` rises, because the slave would otherwise answer
+it without carrying it out. For the client bus, ``cli_ready`` stays low until
+the core has initialized, and for the line, the first ``fr_slot`` may come at
+the third rising edge of ``lclk`` after ``lrst_n`` rises.
+
 Client bus
 ----------
 
