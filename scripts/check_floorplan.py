@@ -244,7 +244,8 @@ def main():
     # routing layers: signals on met1 to met4, supplies on met1, met4 and met5 only
     settings = " ".join(open(path).read() for path in glob.glob(os.path.join(args.flow, "*.tcl")))
     signal_setting = re.findall(r"set_routing_layers\s+-signal\s+(\S+)", settings)
-    check(signal_setting == ["met1-met4"], f"flow routes signals on {signal_setting}")
+    check(len(signal_setting) > 0 and set(signal_setting) == {"met1-met4"},
+          f"flow routes signals on {sorted(set(signal_setting))} in {len(signal_setting)} stages")
     clock_setting = re.findall(r"set_routing_layers\s+.*-clock\s+(met\d)-(met\d)", settings)
     check(all(high in SIGNAL_LAYERS for _, high in clock_setting), f"flow routes clocks on {clock_setting}")
     pin_layers = set(re.findall(r"place_pins?\s[^\n]*-layer\s+(\S+)", settings))
