@@ -9,6 +9,7 @@ SIGNOFF_CONFIG := signoff/osm_top.toml
 all: ci
 
 include flow/Makefile
+include signoff.mk
 
 # the checks that run at every landing
 CI_STEPS := lock model-check bench-signoff flow-ci equiv-ci early-ci floorplan-check-ci

@@ -1,0 +1,151 @@
+# Own sign-off checks, beside the installed sign-off command
+
+ifndef PNR_RUN
+include tools/tools.mk
+endif
+include tools/sim.mk
+
+OWN_BUILD ?= build/signoff_own
+FLOW_BUILD ?= build/flow
+CELL_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+FINAL_NETLIST = $(FLOW_BUILD)/10_fill.v
+SCAN_CHAINS = $(FLOW_BUILD)/scan_chains.txt
+OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+OWN_CHECKS = lane-table clock-tree utilization netlist-reset scan-shift
+
+.PHONY: own-checks own-checks-selftest signoff $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
+
+# Run each target of $(1) in turn, count the results and fail if any failed
+define run_each
+	@passed=0; failed=0; missed=""; \
+	for target in $(1); do \
+	    echo "=== $$target"; \
+	    if $(OWN_MAKE) $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$target"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "failed:$$missed"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+own-checks:
+	$(call run_each,$(OWN_CHECKS))
+
+own-checks-selftest:
+	$(call run_each,$(addsuffix -selftest,$(OWN_CHECKS)))
+
+# Rebuild to GDS, then the installed sign-off and the own checks; both run, and either failing fails
+signoff:
+	$(MAKE) --no-print-directory -f flow/Makefile flow layout
+	@status=0; \
+	signoff run signoff/osm_top.toml -j 4 --out build/signoff/full || status=1; \
+	$(OWN_MAKE) own-checks || status=1; \
+	exit $$status
+
+# Lane spread at the pins, at ss and at ff
+lane-table:
+	@mkdir -p $(OWN_BUILD)
+	@status=0; \
+	for corner in ss ff; do \
+	    rm -f $(OWN_BUILD)/lane_table_$$corner.txt; \
+	    echo "lane-table: $$corner corner, log in $(OWN_BUILD)/lane_table_$$corner.log"; \
+	    FLOW_BUILD=$(FLOW_BUILD) OWN_BUILD=$(OWN_BUILD) LANE_CORNER=$$corner \
+	        $(PNR_RUN) scripts/lane_table.tcl > $(OWN_BUILD)/lane_table_$$corner.log 2>&1 || status=1; \
+	    if [ -f $(OWN_BUILD)/lane_table_$$corner.txt ]; then sed -n '/^lane  *earliest/,$$p' $(OWN_BUILD)/lane_table_$$corner.txt; \
+	    else tail -5 $(OWN_BUILD)/lane_table_$$corner.log; echo "lane-table: no table at $$corner"; status=1; fi; \
+	done; \
+	exit $$status
+
+lane-table-selftest:
+	@mkdir -p $(OWN_BUILD)
+	@echo "lane-table: tests/cases/lane_heavy_load.tcl must fail"
+	@if FLOW_BUILD=$(FLOW_BUILD) OWN_BUILD=$(OWN_BUILD) LANE_CORNER=ss OWN_CHECK_CASE=tests/cases/lane_heavy_load.tcl \
+	        $(PNR_RUN) scripts/lane_table.tcl > $(OWN_BUILD)/lane_table_case.log 2>&1; then \
+	    echo "lane-table: the heavy load was not caught"; exit 1; \
+	fi
+	@grep -E "FAIL" $(OWN_BUILD)/lane_table_case.log || { echo "lane-table: the run failed without a miss"; exit 1; }
+	@echo "lane-table: the heavy load was caught"
+
+# Tree skew and insertion delay at ss, tt and ff
+clock-tree:
+	@mkdir -p $(OWN_BUILD)
+	@status=0; rm -f $(OWN_BUILD)/clock_tree.txt; \
+	for corner in ss tt ff; do \
+	    rm -f $(OWN_BUILD)/clock_tree_$$corner.txt; \
+	    echo "clock-tree: $$corner corner, log in $(OWN_BUILD)/clock_tree_$$corner.log"; \
+	    FLOW_BUILD=$(FLOW_BUILD) OWN_BUILD=$(OWN_BUILD) TREE_CORNER=$$corner \
+	        $(PNR_RUN) scripts/clock_tree.tcl > $(OWN_BUILD)/clock_tree_$$corner.log 2>&1 || status=1; \
+	    if [ -f $(OWN_BUILD)/clock_tree_$$corner.txt ]; then cat $(OWN_BUILD)/clock_tree_$$corner.txt >> $(OWN_BUILD)/clock_tree.txt; \
+	        echo >> $(OWN_BUILD)/clock_tree.txt; sed -n '/^clock  *sinks/,/^$$/p' $(OWN_BUILD)/clock_tree_$$corner.txt; \
+	    else tail -5 $(OWN_BUILD)/clock_tree_$$corner.log; echo "clock-tree: no table at $$corner"; status=1; fi; \
+	done; \
+	exit $$status
+
+clock-tree-selftest:
+	@mkdir -p $(OWN_BUILD)
+	@echo "clock-tree: tests/cases/clock_tree_slow_leaf.tcl must fail"
+	@if FLOW_BUILD=$(FLOW_BUILD) OWN_BUILD=$(OWN_BUILD) TREE_CORNER=ss OWN_CHECK_CASE=tests/cases/clock_tree_slow_leaf.tcl \
+	        $(PNR_RUN) scripts/clock_tree.tcl > $(OWN_BUILD)/clock_tree_case.log 2>&1; then \
+	    echo "clock-tree: the slow leaf was not caught"; exit 1; \
+	fi
+	@grep -E "FAIL" $(OWN_BUILD)/clock_tree_case.log || { echo "clock-tree: the run failed without a miss"; exit 1; }
+	@echo "clock-tree: the slow leaf was caught"
+
+# Utilization of the final DEF
+UTILIZATION_LEFS = $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef $(CELL_KIT)/lef/sky130_fd_sc_hd.lef \
+    $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+
+utilization:
+	@mkdir -p $(OWN_BUILD)
+	python3 scripts/utilization.py $(FLOW_BUILD)/10_fill.def $(UTILIZATION_LEFS) --report $(OWN_BUILD)/utilization.txt
+
+utilization-selftest:
+	@mkdir -p $(OWN_BUILD)
+	@echo "utilization: tests/cases/utilization_dense.def must fail"
+	@if python3 scripts/utilization.py tests/cases/utilization_dense.def $(UTILIZATION_LEFS) > $(OWN_BUILD)/utilization_case.log 2>&1; then \
+	    cat $(OWN_BUILD)/utilization_case.log; echo "utilization: the dense case was not caught"; exit 1; \
+	fi
+	@grep -E "FAIL" $(OWN_BUILD)/utilization_case.log || { echo "utilization: the run failed without a miss"; exit 1; }
+	@echo "utilization: the dense case was caught"
+
+# Four-state reset of the final netlist
+netlist-reset:
+	@mkdir -p $(OWN_BUILD)
+	@echo "netlist-reset: $(FINAL_NETLIST), log in $(OWN_BUILD)/netlist_reset.log"
+	@$(call netlist_sim,$(FINAL_NETLIST),tests/netlist_reset_tb.sv,netlist_reset_tb) > $(OWN_BUILD)/netlist_reset.log 2>&1; \
+	status=$$?; grep -v -i "warning" $(OWN_BUILD)/netlist_reset.log | grep -E "^ *[a-z_]+ +[0-9]+ |^output|netlist reset|ERROR"; \
+	grep -q "netlist reset: PASS" $(OWN_BUILD)/netlist_reset.log && exit $$status || exit 1
+
+netlist-reset-selftest:
+	@mkdir -p $(OWN_BUILD)
+	@echo "netlist-reset: tests/cases/reset_unknown_top.v must fail"
+	@if $(call netlist_sim,tests/cases/reset_unknown_top.v,tests/netlist_reset_tb.sv,netlist_reset_tb,+core_cycles=50) \
+	        > $(OWN_BUILD)/netlist_reset_case.log 2>&1; then \
+	    echo "netlist-reset: the unknown hresp was not caught"; exit 1; \
+	fi
+	@grep -E "hresp .*FAIL" $(OWN_BUILD)/netlist_reset_case.log || { echo "netlist-reset: the run failed without a miss"; exit 1; }
+	@echo "netlist-reset: the unknown hresp was caught"
+
+# Scan shift through every chain of the final netlist
+scan-shift:
+	@mkdir -p $(OWN_BUILD)
+	python3 scripts/scan_trace.py $(FINAL_NETLIST) $(SCAN_CHAINS)
+	@echo "scan-shift: $(FINAL_NETLIST), log in $(OWN_BUILD)/scan_shift.log"
+	@$(call netlist_sim,$(FINAL_NETLIST),tests/netlist_scan_tb.sv,netlist_scan_tb,+chains=$(SCAN_CHAINS)) \
+	    > $(OWN_BUILD)/scan_shift.log 2>&1; \
+	status=$$?; grep -v -i "warning" $(OWN_BUILD)/scan_shift.log | grep -E "^ *[0-9]+ +[a-z_]+ +[0-9]+|^chain|netlist scan|ERROR"; \
+	grep -q "netlist scan: PASS" $(OWN_BUILD)/scan_shift.log && exit $$status || exit 1
+
+scan-shift-selftest:
+	@mkdir -p $(OWN_BUILD)
+	@echo "scan-shift: a copy of the netlist with the middle link of chain 3 tied low must fail"
+	python3 scripts/scan_trace.py $(FINAL_NETLIST) $(SCAN_CHAINS) cut 3 $(OWN_BUILD)/scan_cut.v
+	@if $(call netlist_sim,$(OWN_BUILD)/scan_cut.v,tests/netlist_scan_tb.sv,netlist_scan_tb,+chains=$(SCAN_CHAINS)) \
+	        > $(OWN_BUILD)/scan_shift_case.log 2>&1; then \
+	    echo "scan-shift: the cut chain was not caught"; exit 1; \
+	fi
+	@grep -E "^ *3 .*FAIL" $(OWN_BUILD)/scan_shift_case.log || { echo "scan-shift: the run failed without a miss"; exit 1; }
+	@if python3 scripts/scan_trace.py $(OWN_BUILD)/scan_cut.v $(SCAN_CHAINS) > $(OWN_BUILD)/scan_trace_case.log 2>&1; then \
+	    echo "scan-shift: the trace missed the cut chain"; exit 1; \
+	fi
+	@echo "scan-shift: the cut chain was caught by the simulation and the trace"
+	@rm -f $(OWN_BUILD)/scan_cut.v
