@@ -81,11 +81,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set_multicycle_path -hold -1 -to $lane_outputs
 }
 
-# Scan outputs carry the last flop of each chain, which nobody samples outside the shift mode.
-# Bound their paths instead of timing them to a clock, and skip their hold check.
-set scan_outputs [get_ports {scan_out[*]}]
-set_max_delay -ignore_clock_latency 12.0 -to $scan_outputs
-set_false_path -hold -to $scan_outputs
+# Scan outputs need no timing here: the scan stitch gates each one with scan_en, which this mode
+# holds at 0.
 
 # Resets are asserted at once and released through each domain's synchronizer. Bound the assertion
 # path instead of timing it to a clock, and skip its hold check.

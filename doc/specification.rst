@@ -1485,4 +1485,7 @@ stitched by location after the first global placement. There are eight chains:
 six on ``core_clk``, one on ``lclk`` and one on ``hclk``, so no chain crosses a
 clock domain. No chain ends on a synchronizer's first stage. Clock gates use
 ``sky130_fd_sc_hd__sdlclkp`` behind ``osm_clock_gate``, with ``scan_en`` as the
-test enable so that every gated clock runs while shifting.
+test enable so that every gated clock runs while shifting. Each chain's last flop
+reaches its ``scan_out`` through an AND gate with ``scan_en``, so the scan
+outputs stay at 0 in functional mode even where a chain ends on a flop without
+reset.

@@ -127,9 +127,14 @@ dict for {chain order} $chains {
     }
 }
 
-# Stitch: scan_in into the first SCD, each Q into the next SCD, and the last Q through a buffer to
-# scan_out in place of the tie that the RTL gives it
-set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
+# Stitch: scan_in into the first SCD, each Q into the next SCD, and the last Q through an AND with
+# scan_en to scan_out in place of the tie that the RTL gives it. The AND keeps scan_out at 0 in the
+# functional mode, as the interface states, because a chain may end on a flop without reset.
+set gate_master [$db findMaster sky130_fd_sc_hd__and2_2]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+if {$scan_enable_net eq "NULL"} {
+    error "scan stitch: scan_en drives nothing"
+}
 set summary [open $build/scan_chains.txt w]
 dict for {chain order} [lsort -stride 2 -integer -index 0 $chains] {
     set input_port [$block findBTerm "scan_in\[$chain\]"]
@@ -161,8 +166,9 @@ dict for {chain order} [lsort -stride 2 -integer -index 0 $chains] {
         }
     }
     set last [lindex $order end 0]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    set buffer [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
     [$buffer findITerm A] connect $net
+    [$buffer findITerm B] connect $scan_enable_net
     [$buffer findITerm X] connect $out_net
     set location [$last getLocation]
     $buffer setLocation [lindex $location 0] [lindex $location 1]
