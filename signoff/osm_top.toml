@@ -65,7 +65,7 @@ reason = "fabric reset, asserted at once and released through osm_reset_sync"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_rst.sync", "u_line_rst.sync", "u_fab_rst.sync", "u_event_rst.sync"]
+from = ["u_core_rst.sync", "u_line_rst.sync", "u_fab_rst.sync"]
 modes = ["func"]
 reason = "either reset clears both sides of the async FIFO and the register handshake, and each side leaves reset through its own synchronizer"
 
@@ -83,3 +83,9 @@ reason = "read data and error are held while the acknowledge level crosses"
 scheme = "qualified"
 from = ["u_fifo.g_word[*].word_data"]
 reason = "FIFO words are read only under the synchronized write pointer"
+
+# Inputs that no register uses
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[13]", "hwdata[14]", "hwdata[15]"]
+reason = "the slave treats SEQ like NONSEQ, so htrans[0] is not decoded; bits 15 to 13 of a write fall in no field of any register"
