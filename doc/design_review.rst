@@ -26,7 +26,7 @@ First review
      - serious
      - Every accumulator is loaded with P - 1 at each period start, and what
        is still due at the period's end is dropped and counted.
-     - COVER-DR1
+     - Testbench check ``dr1_count`` in every run, with count changes in ``reprovision`` and ``period_shrink``.
    * - DR-2
      - Counts clamped flow by flow can add up to more than P (5,552 against
        4,096 with ten overloaded flows), so announced containers cannot be
@@ -35,7 +35,7 @@ First review
      - Increases come only from the headroom P less the sum of counts,
        starting from a rotating flow, and a withheld increase holds the
        integrator.
-     - COVER-DR2
+     - Testbench run ``overload`` (checks ``dr2_sum`` and every announced container sent).
    * - DR-3
      - A reset of one side alone moves the FIFO's pointer on that side only,
        so the other side sends stale words again or loses unread ones.
@@ -43,14 +43,14 @@ First review
      - Either reset clears both sides, each side leaves reset through its own
        synchronizer once both are released, and the lanes discard words up to
        a start flag.
-     - COVER-DR3
+     - Testbench runs ``sweep_line`` and ``sweep_core`` (resets across a container, checks ``cell_data_order``, ``cut_container_words``, ``first_after_release``).
    * - DR-4
      - An access to a core register while the core is in reset is never
        acknowledged, and AHB-Lite has no time-out, so the fabric stalls.
      - serious
      - A synchronized core-ready status gives ERROR at once, and a four-phase
        handshake that either reset returns to idle.
-     - COVER-DR4
+     - Testbench runs ``sweep_fabric`` and ``resets`` (``dr4_error_at_once``, ``dr4_bounded``, ``no_replay_after_fabric_reset``).
    * - DR-5
      - Random quotas after power-up issue credits for flows that nobody
        carries until the pool is claimed, and a torn-down flow keeps its
@@ -59,7 +59,7 @@ First review
      - Quotas and enables are flip-flops that reset to 0, the descriptor
        memory is cleared after a core reset, a sticky status bit asks for new
        provisioning, and a per-flow flush forgets held credits.
-     - COVER-DR5
+     - Testbench runs ``credits`` (``dr5_no_credit_before_provisioning``, random start state) and ``reprovision`` (``teardown_cells_freed``, ``teardown_credits_return``).
    * - DR-6
      - A count outside newly written limits cannot satisfy both the step limit
        and the range.
@@ -67,19 +67,19 @@ First review
      - The step limit wins and the count walks toward the limits by two a
        period with the integrator held. Minimum and maximum share one
        register.
-     - COVER-DR6
+     - Testbench run ``reprovision`` (``dr6_walk_down``, ``dr6_walk_up``, ``dr6_step``).
    * - DR-7
      - A flow at count 0 has no container in which to announce its next count.
      - moderate
      - An enabled flow's minimum is at least 1 (a write of 0 gets ERROR), and
        P is at least ``NUM_FLOWS``.
-     - COVER-DR7
+     - Testbench run ``reprovision`` (``dr7_resume``).
    * - DR-8
      - A flow number at or above ``NUM_FLOWS`` indexes past the credit state.
      - minor
      - Such cells are dropped and counted, and per-flow register accesses get
        ERROR.
-     - COVER-DR8
+     - Testbench run ``sweep_fabric`` (``dr8_flow_register_error`` for flows 32 to 127). At 32 flows the 5-bit ``cli_flow`` cannot carry a flow at or above ``NUM_FLOWS``, so the drop of such a cell is not exercised.
    * - DR-9
      - With a plain forwarded clock the lane data leaves about 0.8 ns (ss) and
        0.24 ns (ff) after the clock, outside the window.
@@ -87,21 +87,21 @@ First review
      - The forwarded clock path carries a delay that matches the launch
        flop's clock-to-output, and each lane's flops and forwarding cell hang
        on one leaf.
-     - Lane table from the routed design at ss and ff (not yet run), and
-       output slack in sign-off.
+     - Lane table from the routed design at ss and ff, and output slack of
+       the lanes in sign-off at both corners.
    * - DR-10
      - The lane window cannot hold in shift mode with 1.5 ns of uncertainty.
      - moderate
      - The window applies in ``func`` only.
      - Shift-mode constraints (lane outputs as outputs of ``lclk``), and
-       shift-mode timing in sign-off (not yet run).
+       shift-mode timing in sign-off.
    * - DR-11
      - Hold at the framer capture flops binds at the slow corner, where their
        clock latency is largest.
      - moderate
      - Capture flops on a short early branch of ``lclk``, input delay sized at
        ss.
-     - Hold slack of the framer inputs in sign-off (not yet run).
+     - Hold slack of the framer inputs in sign-off at ss and ff.
    * - DR-12
      - The half-cycle SRAM read leaves about 3.7 ns for wires and mux, which a
        2.2 mm path from the far macro misses.
@@ -135,7 +135,7 @@ Second review
      - serious
      - The pacer grants the due flow with the largest accumulator and uses
        round robin only between equals.
-     - COVER-R21
+     - Testbench run ``pacer_spread`` (``case1_spread``, with flow 0 at 33 and 31 flows at 1 in P = 64) and the grant order against the reference model's vectors (``pacer_vectors_design``, ``pacer_order``).
    * - R2-2
      - When P shrinks, or a flow is enabled on a full line, the counts add up
        to more than P and stay there.
@@ -143,7 +143,7 @@ Second review
      - Minima that total more than P are refused, flows above their minimum
        are cut by up to two a period until the counts fit, and a smaller P is
        applied only once the announced counts fit it.
-     - COVER-R22
+     - Testbench run ``period_shrink`` (``case2_counts_within_period``, ``case2_period_applied``, ``case2_new_flow_starts``, ``case2_new_flow_every_period``).
    * - R2-3
      - Idle flows with large quotas hold every credit, so another enabled flow
        never gets one.
@@ -151,25 +151,25 @@ Second review
      - A quota or enable write that takes the enabled flows' total above 768
        gets ERROR, each flow counted at the larger of its quota and its
        claims.
-     - COVER-R23
+     - Testbench run ``credits`` (``case3_ctrl_over_768``, ``case3_flow4_credits``).
    * - R2-4
      - A line reset alone changes core-side FIFO state asynchronously under
        running assembler flops.
      - serious
      - Each side is reset asynchronously by its own reset only, and
        synchronously by the other's.
-     - COVER-R24
+     - Testbench run ``line_stall`` (``case4_loss_one_container``), and ``sweep_line`` for line resets in each cycle of a transfer.
    * - R2-5
      - After the core falls a few slots behind, the period-start container is
        held for almost a whole period.
      - moderate
      - A period-start container that arrives after its slot is sent without
        waiting. The pacer does not yet shorten the period to catch up.
-     - COVER-R25
+     - Testbench run ``line_stall`` (``case5_resume_at_once``, ``case5_no_idle_run``). The period shortening is not built.
    * - R2-6
      - A newly enabled flow has no container in which to announce its first
        count.
      - serious
      - An idle container of the period before carries the first count with
        the announce bit, and the start waits for a free idle slot.
-     - COVER-R26
+     - Testbench runs ``reprovision`` and ``period_shrink`` (``case6_announce``, ``announce_first_count``, ``announce_tributary``).

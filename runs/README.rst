@@ -46,7 +46,7 @@ in the records.
      - 0.092 (global placement)
      - n/a
      - 44.7% utilization
-     - 71e6d59
+     - d6a7a65
 
 Records:
 

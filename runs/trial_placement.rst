@@ -2,7 +2,7 @@ Trial placement
 ===============
 
 The flow ran from synthesis through floorplan, scan swap, global placement,
-scan stitching and detailed placement at commit 71e6d59 (32 flows), at four
+scan stitching and detailed placement at commit d6a7a65 (32 flows), at four
 threads, in about two minutes. Timing is at the slow corner with placement
 wires, ideal clocks, 5% OCV, the SRAMs derated by 10% and the specification's
 uncertainty.

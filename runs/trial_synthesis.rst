@@ -21,13 +21,13 @@ The 64-flow row comes from an earlier snapshot of the RTL than the others.
 Above 32 flows the count jumps, because the flow number gains a bit and every
 per-flow table widens. 32 flows place 35,337 cells, 1,663 below the plan, and
 34 flows place 39,704, 2,704 above it, so ``NUM_FLOWS`` is 32 (commit
-71e6d59). No function was added or removed to reach the size.
+d6a7a65). No function was added or removed to reach the size.
 
 Cells per unit
 --------------
 
 At 32 flows, from ``build/synth/unit_cells.txt`` of the synthesis at commit
-71e6d59:
+d6a7a65:
 
 =============== ====== ===============================
 Unit            Cells  Plan at 64 flows (estimate)

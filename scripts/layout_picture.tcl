@@ -25,5 +25,6 @@ foreach {control value} {
 } {
     lappend options -display_option [list $control $value]
 }
-save_image -resolution 4.0 {*}$options $png
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 4.0}]
+save_image -resolution $resolution {*}$options $png
 puts "layout picture: wrote $png"
