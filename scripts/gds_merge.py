@@ -21,6 +21,29 @@ def signal_vias(def_file):
     return len(re.findall(r"\bM[123]M[234]_PR\w*", nets.group(0)))
 
 
+def layer_counts(layout, cell):
+    counts = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        shapes = sum(1 for _ in cell.begin_shapes_rec(index))
+        if shapes:
+            counts[(info.layer, info.datatype)] = shapes
+    return counts
+
+
+def check_macros(layout, pdk):
+    # compare every SRAM cell, flat and layer by layer, with its own GDS
+    for master in MASTERS:
+        source = db.Layout()
+        source.read(os.path.join(pdk, "sky130_sram_macros", "gds", master + ".gds"))
+        expected = layer_counts(source, source.cell(master))
+        found = layer_counts(layout, layout.cell(master))
+        if expected != found:
+            differ = sorted(set(expected) ^ set(found) | {key for key in expected if expected[key] != found.get(key)})
+            sys.exit(f"gds merge: {master} differs from its own GDS on layers {differ[:6]}")
+        print(f"gds merge: {master} equals its own GDS on {len(expected)} layers")
+
+
 def main():
     def_file, views, out_file = sys.argv[1:4]
     pdk = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref")
@@ -45,6 +68,20 @@ def main():
     layout = db.Layout()
     layout.read(def_file, options)
     top = layout.top_cell()
+
+    # Read each SRAM's own GDS over its cell. Through the DEF reader a macro keeps only the layers
+    # of the technology's layer map, so the device layers of the SRAMs would be lost.
+    for master in MASTERS:
+        cell = layout.cell(master)
+        if cell is None:
+            sys.exit(f"gds merge: {master} is not placed")
+        cell.prune_subcells()
+        cell.clear()
+        macro_options = db.LoadLayoutOptions()
+        macro_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+        layout.read(os.path.join(pdk, "sky130_sram_macros", "gds", master + ".gds"), macro_options)
+        print(f"gds merge: {master} read from its own GDS")
+    check_macros(layout, pdk)
 
     # Check that every placed master came with its layout, and that the routing has its vias
     empty = []
