@@ -81,8 +81,15 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set_multicycle_path -hold -1 -to $lane_outputs
 }
 
-# Scan outputs need no timing here: the scan stitch gates each one with scan_en, which this mode
-# holds at 0.
+# Scan outputs, held at 0 here because the scan stitch gates each one with scan_en. Give each the
+# shift mode's budget against its chain's clock, so that every output has a delay.
+set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk lclk hclk}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set outside [at_mean_arrival [lindex $chain_clocks $chain]]
+    set scan_output [get_ports [format {scan_out[%d]} $chain]]
+    set_output_delay {*}$outside -max 10.0 $scan_output
+    set_output_delay {*}$outside -min 0.0 $scan_output
+}
 
 # Resets are asserted at once and released through each domain's synchronizer. Bound the assertion
 # path instead of timing it to a clock, and skip its hold check.

@@ -289,7 +289,8 @@ def main():
             inst = drivers[net][0]
         return None
 
-    # what a net reaches through buffers and inverters: scan data pins and output ports
+    # what a net reaches through buffers, inverters and the scan_en gates of the scan outputs: scan
+    # data pins and output ports
     def reach(net):
         found = []
         queue = [net]
@@ -307,7 +308,9 @@ def main():
                 master = components.get(inst, ("",))[0]
                 if pin == "SCD":
                     found.append(("flop", inst))
-                elif TRACE_THROUGH.match(master) and pin == "A":
+                elif pin == "A" and (TRACE_THROUGH.match(master) or
+                                     (master.startswith("sky130_fd_sc_hd__and2") and
+                                      inst.startswith("scan_out_gate_"))):
                     output = pin_net.get((inst, "X")) or pin_net.get((inst, "Y"))
                     if output:
                         queue.append(output)
