@@ -81,13 +81,14 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set_multicycle_path -hold -1 -to $lane_outputs
 }
 
-# Scan outputs, held at 0 here because the scan stitch gates each one with scan_en. Give each the
-# shift mode's budget against its chain's clock, so that every output has a delay.
+# Scan outputs, held at 0 here because the scan stitch gates each one with scan_en. The
+# specification gives them no budget in this mode, so each gets a delay of 0 against its chain's
+# clock, which leaves the whole period to the path that the layout flow, with scan_en free, still sees.
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk lclk hclk}
 for {set chain 0} {$chain < 8} {incr chain} {
     set outside [at_mean_arrival [lindex $chain_clocks $chain]]
     set scan_output [get_ports [format {scan_out[%d]} $chain]]
-    set_output_delay {*}$outside -max 10.0 $scan_output
+    set_output_delay {*}$outside -max 0.0 $scan_output
     set_output_delay {*}$outside -min 0.0 $scan_output
 }
 
