@@ -5,7 +5,7 @@ import re
 import sys
 
 FLOP = re.compile(r"sky130_fd_sc_hd__s(e)?df\w+$")
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv)_\d+$")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv)_\d+$")
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 
@@ -15,14 +15,16 @@ def net_name(text):
 
 
 def read_netlist(path):
-    """Return the cells with their pins, and the driver of each net that a flop or buffer drives."""
+    """Return the cells with their pins, and the driver of each net that a flop, a buffer or a scan
+    output gate drives."""
     with open(path) as handle:
         text = handle.read()
     cells = []
     drivers = {}
     for match in INSTANCE.finditer(text):
         master, name, body = match.group(1), match.group(2), match.group(3)
-        if not (FLOP.match(master) or BUFFER.match(master)):
+        scan_gate = master.startswith("sky130_fd_sc_hd__and2") and net_name(name).startswith("scan_out_gate_")
+        if not (FLOP.match(master) or BUFFER.match(master) or scan_gate):
             continue
         pins = {pin: net_name(net) for pin, net in PIN.findall(body)}
         cell = (net_name(name), master, pins, match.start(3), match.end(3))
