@@ -1444,7 +1444,7 @@ The outline is 2:1 with its long side on the south edge, where the framer,
 the aggregator and the fabric sit. Utilization is standard-cell area without
 taps, fill and decap, plus macro area, over the core area. The nine macros
 take 2.398 mm2. At 32 flows the placed logic takes 0.423 mm2, so a core of
-6.307 mm2 (3,571 by 1,787 um) gives 44.7%, against the target of 45%.
+6.307 mm2 (3,551 by 1,776 um, in a die of 3,571 by 1,787 um) gives 44.7%, against the target of 45%.
 
 ============= ============================================================
 Band          Contents

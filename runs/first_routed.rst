@@ -4,8 +4,9 @@ First routed design
 The first pass took the placed design through clock trees, timing repair,
 global and detailed routing, antenna repair, fill and the GDS merge
 (``make -f flow/Makefile flow layout``, about eight minutes at four threads).
-The figures are from the run on the RTL of commit 00017e2 with the flow of
-commit b58270c. Timing is on extracted wires, one corner to a session: ss
+The first whole sign-off ran on the build of commit b58270c. The figures
+below are from the rebuild at commit cf58955, which adds the scan output
+gates and their functional delay of 0 ns. Timing is on extracted wires, one corner to a session: ss
 1.60 V 100 C with maximum RC, ff 1.95 V -40 C with minimum RC.
 
 Three runs decided the shape of this pass.
@@ -31,38 +32,40 @@ Results
 ============== ========= ========= ========= ========= ==========
 Scene          core_clk  lclk      hclk      tx_fclk   hold worst
 ============== ========= ========= ========= ========= ==========
-func, ss       +0.44     +1.93     +6.25     +0.17     +0.29
-func, ff       +4.15     +6.01     +7.72     +0.24     +0.09
-shift, ss      +19.69    +35.78    +36.35    n/a       +0.48
-shift, ff      +22.01    +37.58    +37.82    n/a       +0.09
+func, ss       +0.94     +2.38     +6.10     +0.21     +0.25
+func, ff       +4.13     +5.98     +7.68     +0.24     +0.09
+shift, ss      +19.76    +35.45    +36.20    n/a       +0.62
+shift, ff      +21.99    +37.51    +37.78    n/a       +0.12
 ============== ========= ========= ========= ========= ==========
 
 Setup slack in ns per clock, and the worst hold slack over all groups. TNS
-is 0 in every scene.
+is 0 in every scene. At b58270c core_clk had +0.44 ns at ss; the scan
+outputs' functional delay of 10 ns in an intermediate build cost the flow
+0.53 ns on them, which led to the delay of 0 ns.
 
 ================================ ============ ============ =============
 Figure                           ss           ff           Target
 ================================ ============ ============ =============
-core_clk skew, insertion         0.303, 2.691 see below    0.6, 3.5
-lclk skew, insertion             0.088, 1.167 0.053, 0.667 0.5, 3.0
-tx_fclk spread                   0.004        0.002        1.5
-Lane data minus tx_fclk at pins  -0.148 to    -0.072 to    -0.6 to +0.6
-                                 -0.064       -0.057
+core_clk skew, insertion         0.370, 3.261 0.168, 1.207 0.6, 3.5
+lclk skew, insertion             0.069, 1.107 0.032, 0.419 0.5, 3.0
+tx_fclk spread                   0.022        0.011        1.5
+Lane data minus tx_fclk at pins  -0.192 to    -0.083 to    -0.6 to +0.6
+                                 -0.100       -0.071
 ================================ ============ ============ =============
 
 The clock figures come from the own clock tree check and the lane figures
 from the own lane table (``make own-checks``). At tt, core_clk has a skew of
-0.158 ns and an insertion of 1.474 ns.
+0.232 ns and an insertion of 1.803 ns.
 
 ======================== ====================================
 Figure                   Value
 ======================== ====================================
 Global route overflow    0 (final congestion report)
 Detailed route           0 violations
-Antennas                 0 after detailed route (22 diodes and
-                         8 repeaters added at global route)
-Standard cells           36,471, taps and fill excluded
-Utilization              45.03%
+Antennas                 0 in the flow's own check after
+                         detailed route
+Standard cells           36,361, taps and fill excluded
+Utilization              44.97%
 ======================== ====================================
 
 What failed or went unchecked

@@ -15,7 +15,7 @@ Figure                Value     Note
 ===================== ========= ==================================
 Placed logic cells    35,168    taps excluded
 Utilization           44.7%     cells 0.423 mm2, macros 2.398 mm2
-Core                  6.307 mm2 outline 3,571 x 1,787 um
+Core                  6.307 mm2 core 3,551 x 1,776 um, die 3,571 x 1,787 um
 Scan flops            7,540     in 8 chains, none left out
 Global place overflow 0.092     final
 ===================== ========= ==================================
