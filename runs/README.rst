@@ -53,3 +53,6 @@ Records:
 - ``trial_synthesis.rst``: cell counts per unit and the choice of ``NUM_FLOWS``.
 - ``trial_placement.rst``: the placed design at 32 flows, slack per clock and
   the pool read paths.
+- ``first_routed.rst``: clock trees, routing and GDS, with the lane table and
+  clock figures.
+- ``first_signoff.rst``: the first whole sign-off run and what it left open.
