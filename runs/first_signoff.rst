@@ -26,8 +26,8 @@ rtl          142 registers of ``u_bufmgr`` and             open: cause not found
              from the RTL as that check reads it
 mutants      24 of 30 caught over all modules (at least    open: survivors need sharper cases
              26); control logic passed
-lvs          both SRAM masters differed from their own     merge fixed (commit ef7445f), not yet
-             GDS: the merge kept only the technology's     run through sign-off again
+lvs          both SRAM masters differed from their own     merge fixed (commit ef7445f); LVS
+             GDS: the merge kept only the technology's     passes at cf58955
              layers for them
 ============ ============================================= =====================================
 
@@ -68,4 +68,13 @@ ended one track over the reduced capacity on one met3 edge, which the flow
 stops on, and lowering met3's reduction from 0.1 to 0.05 left three edges
 over. Both changes were taken back, and the spacing stays open.
 
-Not run again after the fixes: DRC, LVS and antennas.
+Partial run after the fixes
+---------------------------
+
+On the rebuild at commit cf58955, ``signoff run --only
+structure,crossings,constrained,slack,antenna,lvs,electrical,clocks`` passed
+structure (7 of 7), crossings (10 of 10), constrained (19 of 19), slack (42
+of 42, worst setup +0.20 ns, worst hold +0.10 ns), clocks (22 of 22),
+electrical (19 of 19) and LVS (11 of 12, the twelfth being the pending row
+that no longer failed, now removed). Antennas still fail on nine met4 nets of
+the pool's read mux, by up to 5%. DRC was not run again.
