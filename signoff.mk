@@ -38,7 +38,7 @@ own-checks-selftest:
 signoff:
 	$(MAKE) --no-print-directory -f flow/Makefile flow layout
 	@status=0; \
-	signoff run signoff/osm_top.toml -j 4 --out build/signoff/full || status=1; \
+	signoff run signoff/osm_top.toml -j 8 --out build/signoff/full || status=1; \
 	$(OWN_MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -119,7 +119,12 @@ picture: fill
 	@mkdir -p $(LAYOUT_BUILD)
 	$(call stage,picture,scripts/layout_picture.tcl $(FLOW_BUILD)/10_fill.def,$(LAYOUT_BUILD)/routed.png,env PICTURE_DEF=$(FLOW_BUILD)/10_fill.def PICTURE_VIEWS=$(VIEWS) PICTURE_PNG=$(LAYOUT_BUILD)/routed.png $(PICTURE_RUN) scripts/layout_picture.tcl)
 
-layout: final_timing gds picture antenna_final
+# Placement by unit, with the macros and main units labelled (needs ImageMagick)
+unit_picture: fill
+	@mkdir -p $(LAYOUT_BUILD)
+	$(call stage,unit_picture,scripts/unit_picture.py $(FLOW_BUILD)/10_fill.def $(MACRO_VIEW_FILES),$(LAYOUT_BUILD)/units.png,python3 scripts/unit_picture.py $(FLOW_BUILD)/10_fill.def $(LAYOUT_BUILD)/units.png $(addprefix --lef ,$(filter %.lef,$(MACRO_VIEW_FILES))))
+
+layout: final_timing gds picture unit_picture antenna_final
 
 # For CI: the flow through placement, which stops on an untimed endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply; then equivalence of its netlist, the early
