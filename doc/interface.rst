@@ -130,12 +130,15 @@ word with ``cli_last`` = 1, and then expects a new cell. Accepted cells are
 counted in ``CELLS_IN``. A flow's cells leave in the order in which they were
 accepted.
 
-Writing 1 to the flush bit of a flow forgets every credit that the client
-holds for it, and discards the flow's cells that are in the pool. Cells of the
-flow that arrive later without a new credit are dropped as ``DROP_CREDIT``. No
-new credit is issued to the flow until its queued cells have been discarded,
-which takes about three core cycles a cell. To tear a flow down, disable it,
-then flush it. It may be enabled again right after the flush.
+Writing 1 to the flush bit of a disabled flow forgets every credit that the
+client holds for it, and discards the flow's cells that are in the pool. Cells
+of the flow that arrive later without a new credit are dropped as
+``DROP_CREDIT``. No new credit is issued to the flow until its queued cells
+have been discarded, which takes about three core cycles a cell. A flush of an
+enabled flow is refused (section Registers), so that no word of the old queue
+can take a credit that is issued after the flush. To tear a flow down, you
+disable it with one write and flush it with another. Once the flush has been
+accepted, a further write may enable the flow again.
 
 Lanes and containers
 --------------------
@@ -201,8 +204,11 @@ early as the container was late, so that the next period starts with
 counted in ``DUE_DROPPED``.
 
 Each flow container carries in its count field the flow's count for the next
-period. In every period each flow sends exactly as many containers as its count
-for that period, which it announced in the period before. A flow that starts
+period. In every period that is not cut, each flow sends exactly as many
+containers as its count for that period, which it announced in the last full
+period before. The period after a cut period has the same P and counts as the
+cut period and announces the same next counts again (specification, section
+Period catch-up). A flow that starts
 from a count of 0 has no container of its own to announce its first count, so
 an idle container of the period before carries it, with the announce bit set.
 The rate controller's rules are in the specification, section Rate control and pacing.
@@ -270,7 +276,8 @@ changes nothing:
 
 - ``CTRL``: quota above 768; enabling a flow whose minimum is 0; enabled
   minima adding up to more than the requested period; over all enabled flows,
-  the larger of quota and claimed cells adding up to more than 768.
+  the larger of quota and claimed cells adding up to more than 768; flush set
+  while the flow is enabled, or together with enable.
 - ``LIMITS``: minimum of 0; minimum above maximum; maximum above 4096; for an
   enabled flow, enabled minima adding up to more than the requested period.
 - ``SHAPE``: target above 768.

@@ -318,8 +318,9 @@ Cells that the client sends after the pulse need a new credit. The flow gets
 none until the assembler has served its flush (``flush_busy[f]`` low, see the
 assembler's section Flush), so that no cell sent on a new credit can be
 enqueued ahead of the assembler's fill read and discarded with the old cells.
-To tear a flow down, disable it first, so that no new credit is issued, and
-then flush it. The flow may be enabled again at once.
+The register engine takes a flush only for a disabled flow (section ERROR
+rules), so a flow is torn down by a disable and a separate flush. A later
+write may enable it again at once.
 
 Core reset
 ~~~~~~~~~~
@@ -671,7 +672,9 @@ sends line idle containers meanwhile.
 
 All counts are 0 after a core reset, ``P`` is 64, and the first period has
 index 0. A count computed in period n is therefore announced in period n+1 and
-used in period n+2, and no flow sends a container before period 2.
+used in period n+2, and no flow sends a container before period 2. The end of
+a cut period moves no count, so each cut delays the counts behind it by one
+period (section Period catch-up).
 
 Pacer
 ~~~~~
@@ -733,7 +736,9 @@ flow with the lowest number, if there is one. The pacer then gives
 ``slot_idle`` = 1, ``slot_announce`` = 1, ``slot_flow`` equal to that flow and
 ``slot_next_count`` equal to its next count. The rate controller reserves an
 idle slot for every flow that it starts (see below), so every pending flow is
-announced in the period before its first container.
+announced in the period before its first container. An announcement that falls
+into the slots of a cut period is not lost, because the next period repeats it
+(section Period catch-up).
 
 Slot outputs
 ^^^^^^^^^^^^
@@ -867,7 +872,8 @@ What the rules guarantee
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 - The staged counts add up to at most ``Ph``, the period loaded at the next
-  boundary, so the pacer sends every announced container.
+  boundary, so the pacer sends every announced container unless the period is
+  cut. The end of a cut period discards the staged counts and ``Ph``.
 - Every count moves by at most two a period, and only a disabled flow drops
   to 0 at once.
 - A flow that starts from 0 has an idle slot in the period before, because
@@ -1217,6 +1223,26 @@ the new last slot, and their grant order is the first part of the full
 period's order. A report that meets the period boundary in the same cycle is
 lost, and the next period start then goes out late and is reported again.
 
+A period in which the pacer applies a report is a cut period, even if the
+report comes too late to remove a slot. The cut slots may have carried a
+flow's only announcement of its first count or of a count change, so the end
+of a cut period does not advance the count pipeline. The pacer keeps ``P``
+(``period_cur``), the current and next counts and the sums behind
+``ev_due_drop_count``, and discards the staged counts and the ``rc_period`` of
+the pass that ran in the cut period. The next period therefore has the same
+``P`` and current counts as the cut period, and announces the same next counts
+again, in its flow containers and in idle slots for the flows whose current
+count is 0. Every count still in the pipeline takes effect one period later
+than it would have, so a first count or a count change whose announcement fell
+into the cut slots is announced in full before it is used. No count is used
+before a full period has announced it. If the period after a cut period is cut
+as well, the period after that repeats them once more. After a core reset
+whose first period is cut, the first containers go out in period 3.
+
+The rate controller is not told of the cut. Its pass in the following period
+runs as usual from the same next counts, and the RATE words, the demand ``R``
+and the first flow ``r`` left by the discarded pass stand.
+
 Errors
 ^^^^^^
 
@@ -1432,6 +1458,7 @@ core register                        the slave sees ``core_ready`` at 0
 ``PERIOD`` write                     P = ``hwdata[12:0]`` is below 64 or ``NUM_FLOWS``,
                                      above 4,096, or below the sum of minima
 ``CTRL`` write                       the quota is above 768
+``CTRL`` write with flush            the flow is enabled, or the write sets enable
 ``CTRL`` write that enables a flow   the flow's minimum is 0, or the sum of minima plus the
                                      flow's minimum is above ``PERIOD``
 ``CTRL`` write                       the share total is above 768 and the write raises the
@@ -1460,7 +1487,7 @@ understates the total while traffic goes on. The total can therefore only
 exceed 768 through the write in hand, and a write that does not raise the
 flow's share, such as a disable, a flush or a lower quota, is never refused
 for it. A ``CTRL`` write with bit 1 set pulses ``flow_flush`` for the flow
-for one cycle, in the same cycle in which the enable and quota change.
+for one cycle, in the same cycle in which the quota changes.
 
 Counters
 ~~~~~~~~

@@ -107,8 +107,8 @@ def grant_key(flow, accumulator, last_grant):
     return (accumulator, flow > last_grant, -flow)
 
 
-def pace_period(period, counts, last_grant=NUM_FLOWS - 1, trace=None):
-    """Grant the slots of one period.
+def pace_period(period, counts, last_grant=NUM_FLOWS - 1, trace=None, length=None):
+    """Grant the slots of one period, or of its first length slots if it is cut.
 
     Returns the granted flow of every slot (None for an idle slot), the last
     grant and the number of containers still due at the period end.
@@ -116,7 +116,7 @@ def pace_period(period, counts, last_grant=NUM_FLOWS - 1, trace=None):
     accumulators = [period - 1] * len(counts)
     limit = accumulator_max(len(counts))
     grants = []
-    for _ in range(period):
+    for _ in range(period if length is None else length):
         for flow, count in enumerate(counts):
             accumulators[flow] = min(accumulators[flow] + count, limit)
         due = [flow for flow in range(len(counts)) if accumulators[flow] >= period]
@@ -165,9 +165,11 @@ class Pacer:
         self.staging = [0] * num_flows
         self.last_grant = num_flows - 1
 
-    def run_period(self):
-        """Return the slots of the current period and the due count dropped at its end."""
-        grants, self.last_grant, dropped = pace_period(self.period, self.current, self.last_grant)
+    def run_period(self, last_slot=None):
+        """Return the slots of the current period up to its last slot and the due count dropped at its end."""
+        length = None if last_slot is None else last_slot + 1
+        grants, self.last_grant, dropped = pace_period(self.period, self.current, self.last_grant,
+                                                       length=length)
         pending = [flow for flow in range(self.num_flows)
                    if self.current[flow] == 0 and self.next[flow] != 0]
         slots = []
@@ -182,11 +184,14 @@ class Pacer:
                 slots.append(Slot(index))
         return slots, dropped
 
-    def boundary(self, rc_period):
-        self.current = self.next
-        self.next = self.staging
+    def boundary(self, rc_period, cut=False):
+        # A cut period may have lost announcements, so its counts and P are
+        # kept for one more period and the pass that ran in it is discarded.
+        if not cut:
+            self.current = self.next
+            self.next = self.staging
+            self.period = rc_period
         self.staging = [0] * self.num_flows
-        self.period = rc_period
         self.period_index = (self.period_index + 1) % 65536
 
 
@@ -302,11 +307,18 @@ class Scheduler:
         self.settings = [FlowSetting() for _ in range(num_flows)]
         self.period_req = 64
 
-    def run_period(self, fills):
+    def run_period(self, fills, late_slots=0, report_slot=0):
+        """Run one period. A late start of late_slots reported in slot report_slot cuts it."""
         pacer = self.pacer
+        cut = late_slots > 0
         record = {"period_index": pacer.period_index, "period": pacer.period,
-                  "current": list(pacer.current), "next": list(pacer.next)}
-        record["slots"], record["dropped"] = pacer.run_period()
+                  "current": list(pacer.current), "next": list(pacer.next), "cut": cut}
+
+        # end a cut period at the moved last slot, or at the slot of the report if later
+        last_slot = pacer.period - 1
+        if cut:
+            last_slot = min(last_slot, max(report_slot, last_slot - late_slots))
+        record["slots"], record["dropped"] = pacer.run_period(last_slot)
 
         # run the pass, with fills as sampled by the caller
         staged, rc_period = self.rate.run_pass(self.period_req, pacer.period,
@@ -315,7 +327,7 @@ class Scheduler:
         record["staged"] = list(staged)
         record["rc_period"] = rc_period
 
-        pacer.boundary(rc_period)
+        pacer.boundary(rc_period, cut)
         return record
 
 
@@ -370,9 +382,11 @@ class Credits:
         self.held[flow] = 0
         return self.cells[flow]
 
-    def control_write_allowed(self, flow, enable, quota, minimum, period_req, minima):
+    def control_write_allowed(self, flow, enable, quota, minimum, period_req, minima, flush=0):
         """Apply the CTRL write rules; minima holds every flow's minimum count."""
         if quota > self.pool_cells or (enable and minimum == 0):
+            return False
+        if flush and (enable or self.enable[flow]):
             return False
         enables = list(self.enable)
         quotas = list(self.quota)

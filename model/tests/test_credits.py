@@ -99,3 +99,20 @@ def test_control_write_rules():
     assert not credits.control_write_allowed(last, 1, share + 1, 1, 64, minima)
     too_many = [64 // model.NUM_FLOWS + 1] * model.NUM_FLOWS
     assert not credits.control_write_allowed(last, 1, share, 1, 64, too_many)
+
+
+def test_flush_only_of_disabled_flow():
+    credits = model.Credits()
+    minima = [1] * model.NUM_FLOWS
+    provision(credits, [3], 4)
+
+    # refused while enabled, also together with the disable
+    assert not credits.control_write_allowed(3, 1, 4, 1, 64, minima, flush=1)
+    assert not credits.control_write_allowed(3, 0, 4, 1, 64, minima, flush=1)
+    assert credits.control_write_allowed(3, 0, 4, 1, 64, minima)
+
+    # taken once disabled, refused together with an enable
+    credits.enable[3] = 0
+    assert credits.control_write_allowed(3, 0, 4, 1, 64, minima, flush=1)
+    assert not credits.control_write_allowed(3, 1, 4, 1, 64, minima, flush=1)
+    assert credits.control_write_allowed(3, 1, 4, 1, 64, minima)

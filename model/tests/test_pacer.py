@@ -113,3 +113,40 @@ def test_accumulator_width():
     assert model.accumulator_max(128) == 2**19 - 1
     assert model.accumulator_max(96) == 2**19 - 1
     assert model.accumulator_max(32) == 2**17 - 1
+
+
+def test_cut_period_sends_first_part():
+    generator = Lcg(13)
+    for trial in range(50):
+        period = 64 + generator.below(100)
+        counts = random_counts(generator, period, generator.below(period + 1))
+        full, _, _ = model.pace_period(period, counts)
+        length = 1 + generator.below(period)
+        grants, _, dropped = model.pace_period(period, counts, length=length)
+        assert grants == full[:length], f"trial {trial}"
+        assert dropped == sum(counts) - sum(grant is not None for grant in grants), f"trial {trial}"
+
+
+def test_cut_period_holds_counts():
+    pacer = model.Pacer()
+    pacer.current = [3] + [0] * (model.NUM_FLOWS - 1)
+    pacer.next = [4, 2] + [0] * (model.NUM_FLOWS - 2)
+    pacer.staging = [5, 4, 1] + [0] * (model.NUM_FLOWS - 3)
+
+    # slot 1 would have announced flow 1
+    slots, dropped = pacer.run_period(last_slot=0)
+    assert [(slot.flow, slot.announce) for slot in slots] == [(0, False)]
+    assert dropped == 2
+    pacer.boundary(100, cut=True)
+    assert (pacer.period, pacer.period_index) == (64, 1)
+    assert pacer.current == [3] + [0] * (model.NUM_FLOWS - 1)
+    assert pacer.next == [4, 2] + [0] * (model.NUM_FLOWS - 2)
+
+    # the next period announces it again and sends every container
+    slots, dropped = pacer.run_period()
+    announced = [(slot.index, slot.flow, slot.next_count) for slot in slots if slot.announce]
+    assert announced == [(1, 1, 2)]
+    assert dropped == 0
+    pacer.boundary(100)
+    assert pacer.current == [4, 2] + [0] * (model.NUM_FLOWS - 2)
+    assert pacer.period == 100

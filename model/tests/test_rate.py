@@ -1,5 +1,7 @@
 """Rate controller pass"""
 
+import copy
+import json
 import os
 import sys
 
@@ -8,6 +10,7 @@ import osm_model as model
 from gen_vectors import Lcg
 
 CELLS_PER_CONTAINER = 11
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tests", "cases")
 
 
 class Line:
@@ -19,25 +22,44 @@ class Line:
         self.fills = [0] * model.NUM_FLOWS
         self.records = []
 
-    def run(self, periods):
+    def run(self, periods, late=None):
+        """Run periods; late maps a period of this call to its late start (slots, slot of the report)."""
+        late = late or {}
         start = len(self.records)
-        for _ in range(periods):
-            record = self.scheduler.run_period(list(self.fills))
+        for step in range(periods):
+            late_slots, report_slot = late.get(step, (0, 0))
+            record = self.scheduler.run_period(list(self.fills), late_slots, report_slot)
             record["enable"] = [setting.enable for setting in self.scheduler.settings]
+            sent = flow_slots(record)
             for flow in range(model.NUM_FLOWS):
-                sent = CELLS_PER_CONTAINER * record["current"][flow]
-                self.fills[flow] = min(768, max(0, self.fills[flow] - sent) + self.arrivals(flow))
+                drained = CELLS_PER_CONTAINER * sent[flow]
+                self.fills[flow] = min(768, max(0, self.fills[flow] - drained) + self.arrivals(flow))
             self.records.append(record)
             check_period(record)
         check_sequence(self.records)
+        misses = announcement_misses(self.records)
+        assert not misses, misses[:4]
         return self.records[start:]
+
+
+def flow_slots(record):
+    sent = [0] * len(record["current"])
+    for slot in record["slots"]:
+        if slot.flow is not None and not slot.announce:
+            sent[slot.flow] += 1
+    return sent
 
 
 def check_period(record):
     period, current, following = record["period"], record["current"], record["next"]
     label = f"period {record['period_index']}"
     assert sum(current) <= period, label
-    assert record["dropped"] == 0, label
+    if record["cut"]:
+        assert len(record["slots"]) <= period, label
+        assert record["dropped"] == sum(current) - sum(flow_slots(record)), label
+    else:
+        assert len(record["slots"]) == period, label
+        assert record["dropped"] == 0, label
 
     # every count sent, carrying the next count
     sent = [0] * model.NUM_FLOWS
@@ -48,12 +70,18 @@ def check_period(record):
         elif slot.flow is not None:
             sent[slot.flow] += 1
             assert slot.next_count == following[slot.flow], label
-    assert sent == current, label
+    if record["cut"]:
+        assert all(count <= limit for count, limit in zip(sent, current)), label
+    else:
+        assert sent == current, label
 
-    # every start announced once
+    # every start announced once, in the slots that were sent
     starts = {flow: following[flow] for flow in range(model.NUM_FLOWS)
               if current[flow] == 0 and following[flow] > 0}
-    assert announced == starts, label
+    if record["cut"]:
+        assert all(starts.get(flow) == count for flow, count in announced.items()), label
+    else:
+        assert announced == starts, label
 
     # staged counts fit and step by two
     assert sum(record["staged"]) <= record["rc_period"], label
@@ -66,9 +94,42 @@ def check_period(record):
 
 def check_sequence(records):
     for earlier, later in zip(records, records[1:]):
-        assert later["current"] == earlier["next"]
-        assert later["next"] == earlier["staged"]
-        assert later["period"] == earlier["rc_period"]
+        if earlier["cut"]:
+            assert later["current"] == earlier["current"]
+            assert later["next"] == earlier["next"]
+            assert later["period"] == earlier["period"]
+        else:
+            assert later["current"] == earlier["next"]
+            assert later["next"] == earlier["staged"]
+            assert later["period"] == earlier["rc_period"]
+
+
+def announcement_misses(records):
+    """List every count used without its announcement in the last full period before."""
+    misses = []
+    heard_in = None
+    for record in records:
+        for flow, count in enumerate(record["current"]):
+            used_before = heard_in is not None and heard_in["current"][flow] > 0
+            if count == 0 and not used_before:
+                continue
+            heard = set()
+            if heard_in is not None:
+                heard = {slot.next_count for slot in heard_in["slots"] if slot.flow == flow}
+            if heard != {count}:
+                misses.append((record["period_index"], flow, count, sorted(heard)))
+        if not record["cut"]:
+            heard_in = record
+    return misses
+
+
+def read_periods(name):
+    with open(os.path.join(CASES, name)) as handle:
+        periods = json.load(handle)["periods"]
+    for record in periods:
+        record["slots"] = [model.Slot(index, flow, bool(announce), next_count)
+                           for index, flow, announce, next_count in record["slots"]]
+    return periods
 
 
 def provision(scheduler, flows, **fields):
@@ -220,3 +281,81 @@ def test_start_waits_for_idle_slot():
     records = line.run(4)
     assert records[0]["staged"][20] == 0
     assert records[1]["staged"][20] > 0
+
+
+def test_announcement_check_fails_on_lost_announcement():
+    misses = announcement_misses(read_periods("announce_cut_lost.json"))
+    print(f"misses {misses}")
+    assert misses == [(2, 1, 2, [])]
+
+
+def announcing_slot(record, flow):
+    return next((slot.index for slot in record["slots"] if slot.announce and slot.flow == flow), None)
+
+
+def test_cut_announcement_repeated():
+    line = Line(lambda flow: 30)
+    provision(line.scheduler, range(8), minimum=2, maximum=6, target=8, kp=1, ki=4)
+    line.run(30)
+    provision(line.scheduler, [20], minimum=1, maximum=4, target=0, kp=0, ki=0)
+
+    # find the slot that announces flow 20 without a cut
+    preview = copy.deepcopy(line)
+    records = preview.run(4)
+    ahead = next(step for step, record in enumerate(records) if announcing_slot(record, 20) is not None)
+    slot = announcing_slot(records[ahead], 20)
+    assert slot > 0 and records[ahead + 1]["current"][20] > 0
+
+    # cut that period just before the slot
+    line.run(ahead)
+    period = line.scheduler.pacer.period
+    records = line.run(3, late={0: (period - slot, 0)})
+    print(f"flow 20 announced in slot {slot}, period cut to {len(records[0]['slots'])} slots")
+    assert records[0]["cut"] and len(records[0]["slots"]) == slot
+    assert announcing_slot(records[0], 20) is None
+    assert announcing_slot(records[1], 20) is not None
+    assert records[1]["current"][20] == 0
+    assert records[2]["current"][20] == records[1]["next"][20] > 0
+
+
+def first_container_period(late):
+    line = Line(lambda flow: 20)
+    provision(line.scheduler, range(4), minimum=1, maximum=4, target=0, kp=0, ki=0)
+    records = line.run(8, late)
+    return next(record["period_index"] for record in records if sum(record["current"]))
+
+
+def test_first_period_cut_after_reset():
+    assert first_container_period({}) == 2
+    assert first_container_period({0: (1, 0)}) == 3
+    assert first_container_period({0: (1, 0), 1: (40, 0)}) == 4
+    assert first_container_period({1: (63, 10)}) == 3
+
+
+def test_random_cuts_keep_every_count_announced():
+    generator = Lcg(91)
+    line = Line(lambda flow: generator.below(40))
+    line.scheduler.period_req = 128
+    for flow in range(model.NUM_FLOWS):
+        minimum = 1 + generator.below(3)
+        provision(line.scheduler, [flow], minimum=minimum, maximum=minimum + generator.below(12),
+                  target=generator.below(100), kp=generator.below(6), ki=generator.below(9))
+    for _ in range(60):
+        period = line.scheduler.pacer.period
+        late = {}
+        if generator.below(3) == 0:
+            late[0] = (1 + generator.below(period), generator.below(8))
+        line.run(1 + generator.below(3), late)
+        if generator.below(4) == 0:
+            line.scheduler.settings[generator.below(model.NUM_FLOWS)].enable ^= 1
+
+    # count the changes that a cut kept from being heard
+    cuts = [record for record in line.records if record["cut"]]
+    hidden = 0
+    for record in cuts:
+        for flow in range(model.NUM_FLOWS):
+            heard = {slot.next_count for slot in record["slots"] if slot.flow == flow}
+            if record["next"][flow] != record["current"][flow] and not heard:
+                hidden += 1
+    print(f"{len(cuts)} cut periods of {len(line.records)}, {hidden} count changes unheard in them")
+    assert cuts and hidden > 0
