@@ -1,0 +1,526 @@
+Cuxhaven-OSM integration notes
+==============================
+
+``osm_top`` is the OSU mapper of the chip. It takes 16-byte cells from the
+client aggregator, keeps them in a pool of nine SRAM macros, and sends them to
+the framer in 192-byte containers on four 8-bit lanes, each with its own
+forwarded clock. The fabric provisions it through an AHB-Lite slave. The block
+is one flat level in the sky130 high-density library, 3,571.44 by 1,787.04 um,
+and every signal pin is on its south edge, facing the framer, the aggregator
+and the fabric.
+
+The block is signed off. The whole sign-off run at commit 2310948 ended in
+SIGNOFF PASS in both modes at ss, tt and ff (run record Second whole sign-off),
+on the layout that the flow of commit 7cb40d1 builds from the RTL frozen at
+commit 32929e8. Unless a figure below names another run, it comes from that
+sign-off run or from the flow's own reports and checks of the same layout.
+The behaviour at the ports and the registers is given in the interface
+document. This guide covers what you need to place, connect, time and power
+the block in the chip.
+
+Views
+-----
+
+``make handoff`` builds every view from the checkout, writes it to
+``build/handoff/`` and runs the project's own check of the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - Contents
+   * - Routed database and DEF
+     - The routed and filled layout, with the SRAMs as fixed instances
+   * - GDS
+     - The layout with the SRAM layouts merged in
+   * - LEF abstract
+     - The outline, the signal pins on met2 along the south edge in the
+       frozen order, the supply pins on met5, and obstructions on met1 to
+       met4 over the whole block
+   * - Liberty at ss, tt and ff
+     - A timing model for each corner, each written in a session of its own
+       from constraints without ``set_driving_cell``, so that your own
+       drivers set the input transitions
+   * - Netlists
+     - The final netlist, and the same netlist with the supply pins
+       ``VDD`` and ``VSS``
+   * - SPEF
+     - Extracted parasitics for each corner
+   * - SDC
+     - Stand-alone constraints for the functional and the scan shift mode,
+       with every port budget resolved to a number
+
+Outline and pins
+----------------
+
+The die is 3,571.44 by 1,787.04 um, 2:1 with its long side south. The
+standard-cell rows start 10.12 um inside the west and east edges and 5.44 um
+inside the south and north edges, which gives a core of 3,551.2 by
+1,776.16 um at 45.04% utilization.
+
+All 198 signal pins are on met2 on the south edge, in the frozen order west
+to east. Each pin is a 0.14 by 0.49 um shape at the die edge. Within a bus
+the bits run from bit 0 in the west upwards. Pin positions are snapped to the
+met2 track grid, so a pitch of 10.0 um appears as 9.66 or 10.12 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 20 16
+
+   * - Group
+     - Pins, west to east
+     - Pin centres (x, um)
+     - Pitch (um)
+   * - Test
+     - ``test_mode``, ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``
+     - 20.01 to 190.21
+     - 10.0
+   * - AHB-Lite
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[0:11]``, ``htrans[0:1]``,
+       ``hwrite``, ``hsize[0:2]``, ``hwdata[0:31]``, ``hready``,
+       ``hrdata[0:31]``, ``hreadyout``, ``hresp``
+     - 260.13 to 900.45
+     - 7.36
+   * - Client bus
+     - ``cli_valid``, ``cli_ready``, ``cli_data[0:31]``, ``cli_flow[0:4]``,
+       ``cli_last``, ``cli_credit``, ``cli_credit_flow[0:4]``, ``core_clk``,
+       ``core_rst_n``
+     - 1,150.23 to 1,755.59
+     - 12.88
+   * - Lane 0
+     - ``tx_data[0:3]``, ``tx_fclk[0]``, ``tx_data[4:7]``, ``tx_ctl[0]``
+     - 2,900.07 to 2,949.75
+     - 5.52
+   * - Lane 1
+     - ``tx_data[8:11]``, ``tx_fclk[1]``, ``tx_data[12:15]``, ``tx_ctl[1]``
+     - 3,020.13 to 3,069.81
+     - 5.52
+   * - Lane 2
+     - ``tx_data[16:19]``, ``tx_fclk[2]``, ``tx_data[20:23]``, ``tx_ctl[2]``
+     - 3,140.19 to 3,189.87
+     - 5.52
+   * - Lane 3
+     - ``tx_data[24:27]``, ``tx_fclk[3]``, ``tx_data[28:31]``, ``tx_ctl[3]``
+     - 3,259.79 to 3,309.47
+     - 5.52
+   * - Line
+     - ``lclk``, ``lrst_n``, ``fr_slot``, ``fr_period``
+     - 3,419.87 to 3,452.99
+     - 11.04
+
+The positions are those of the routed DEF of commit 7cb40d1, and the
+floorplan check of every landing holds the side, the layer and the order. The
+supply pins are described under Power.
+
+Clocks
+------
+
+The block has three clock inputs, asynchronous to one another, and drives
+four forwarded clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 12 14 18 18
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Tree target
+     - Measured at ss
+   * - ``core_clk``
+     - chip PLL, 83.3 MHz
+     - 12.0 ns
+     - 0.36 ns
+     - skew 0.6 ns, insertion 3.5 ns
+     - 0.443 ns, 2.782 ns
+   * - ``lclk``
+     - framer, 78.125 MHz
+     - 12.8 ns
+     - 0.384 ns
+     - skew 0.5 ns, insertion 3.0 ns
+     - 0.080 ns, 1.373 ns
+   * - ``hclk``
+     - fabric, 50 MHz
+     - 20.0 ns
+     - 0.6 ns
+     - none stated
+     - 0.041 ns, 0.979 ns
+   * - ``tx_fclk[3:0]``
+     - generated in the block from ``lclk``
+     - 12.8 ns
+     - 0.384 ns
+     - within 1.5 ns of one another
+     - 0.034 ns apart
+
+Hold uncertainty is 0.05 ns on every clock. The ``core_clk`` and ``lclk``
+figures come from the own clock tree check and the ``tx_fclk`` spread from
+the own lane table (``make own-checks``). The ``hclk`` figures come from the
+flow's final clock report, all of the layout of commit 7cb40d1. At ff the
+``core_clk`` tree has a skew of 0.122 ns and an insertion delay of 1.002 ns.
+The ``core_clk`` figures include the SRAM clock pins. Sign-off measured a skew
+of 0.164 ns at the ``core_clk`` port registers at ss, against a limit of
+0.5 ns.
+
+The 32 word registers of the FIFO between the core and the lanes each have an
+integrated clock gate (``sky130_fd_sc_hd__sdlclkp``) on ``core_clk``, and
+synthesis added two more on ``hclk`` in the AHB-Lite slave. The test enable of
+every gate is ``scan_en``, so every gated clock runs while the chains shift.
+The block divides no clock.
+
+Each ``tx_fclk[i]`` is ``lclk`` passed through a delay cell and an output cell
+(``clkdlybuf4s15_2``). The lane's nine launch flops and its forwarding cells
+hang on one leaf buffer of the ``lclk`` tree, so data and forwarded clock part
+only after that buffer. The constraints declare each one as a generated
+clock, ``tx_fclk0`` to ``tx_fclk3``, on its port with a ratio of 1 to
+``lclk``.
+
+Lanes and forwarded clocks
+--------------------------
+
+Every lane word is launched by a rising edge of ``lclk``. At the pins, each of
+the nine outputs of lane i (``tx_data[8i+7:8i]`` and ``tx_ctl[i]``) changes
+within +-0.6 ns of the rising edge of ``tx_fclk[i]``, and the four forwarded
+clocks lie within 1.5 ns of one another. The framer must capture each lane on
+the falling edge of its own ``tx_fclk[i]``. With ``lclk`` at a 50% duty cycle
+this leaves at least 5.8 ns of setup and 5.8 ns of hold at the block's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Required
+     - ss, maximum RC
+     - ff, minimum RC
+   * - Lane data and control minus ``tx_fclk``, all lanes
+     - -0.6 to +0.6 ns
+     - -0.183 to -0.097 ns
+     - -0.082 to -0.069 ns
+   * - Spread of the four ``tx_fclk``
+     - at most 1.5 ns
+     - 0.034 ns
+     - 0.019 ns
+   * - Worst setup and hold slack of the lane outputs
+     - at least 0
+     - +0.20 ns, +0.26 ns
+     - +0.25 ns, +0.43 ns
+
+The first two rows come from the own lane table, which lists every lane at
+both corners, and the last from the flow's final timing, both of the layout
+of commit 7cb40d1. The negative offsets mean
+that the data changes slightly before its clock edge at the pins. In the
+whole sign-off at commit 2310948 the worst functional setup of the block was
+a lane output (``tx_ctl[2]``, +0.200 ns at ss).
+
+The window holds at the block's pins only. Skew between a lane's ten wires on
+the way to the framer adds to it, so route each lane as one matched group. The
+window applies in the functional mode. In scan shift the lane outputs are
+ordinary outputs of ``lclk``.
+
+The framer's strobes ``fr_slot`` and ``fr_period`` are captured in plain
+flip-flops on a leaf of their own beside the ``lclk`` pin. If ``fr_slot`` is
+sampled high at rising edge k of ``lclk``, word 0 of the slot's container is
+launched by edge k + 3, within the specification's limit of 4 cycles.
+
+Port budgets
+------------
+
+The budgets of the client bus and the AHB-Lite port are counted from the mean
+arrival of the clock at the block's registers, not from the clock pin. The
+framer inputs are counted from ``lclk`` at its pin, and the lanes from their
+own ``tx_fclk`` at the pins. A maximum input delay is the time that your logic
+and wires take after the reference edge, and a maximum output delay is the
+time that the block leaves to them before the next edge.
+
+In the functional mode the budgets are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 16 16 16
+
+   * - Ports
+     - Clock
+     - Input delay max, min
+     - Output delay max, min
+     - Reference
+   * - ``cli_valid``, ``cli_data``, ``cli_flow``, ``cli_last``
+     - ``core_clk``
+     - 4.8, 0.0 ns
+     -
+     - mean register arrival
+   * - ``cli_ready``, ``cli_credit``, ``cli_credit_flow``
+     - ``core_clk``
+     -
+     - 5.4, 0.0 ns
+     - mean register arrival
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``
+     - ``hclk``
+     - 11.0, 0.0 ns
+     -
+     - mean register arrival
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - ``hclk``
+     -
+     - 11.0, 0.0 ns
+     - mean register arrival
+   * - ``fr_slot``, ``fr_period``
+     - ``lclk``
+     - 6.0, 1.0 ns
+     -
+     - ``lclk`` pin
+   * - ``tx_data[8i+7:8i]``, ``tx_ctl[i]``
+     - ``tx_fclk[i]``
+     -
+     - -0.6, +0.6 ns, same edge
+     - ``tx_fclk[i]`` pin
+   * - ``scan_out[7:0]``
+     - chain clock
+     -
+     - 0.0, 0.0 ns
+     - held at 0 by ``scan_en``
+
+The reset inputs have no budget to a clock. Their assertion is bounded to
+12.0 ns inside the block, and their release passes a synchronizer.
+``test_mode``, ``scan_en`` and ``scan_in`` must be held at 0.
+
+In the scan shift mode every clock runs at 50 ns with 1.5 ns of setup
+uncertainty.
+Every data port, the scan ports included, has 10.0 ns of maximum input or
+output delay and 0.0 ns of minimum against the mean register arrival of its
+domain's clock. The domains are ``core_clk`` for the client bus and chains 0
+to 5, ``lclk`` for the framer inputs, the lanes and chain 6, and ``hclk`` for
+the AHB-Lite port and chain 7.
+
+In both modes the constraints drive every input from a
+``sky130_fd_sc_hd__buf_4``, load every output with 10 fF and limit transitions
+to 1.5 ns.
+
+The mean register arrivals below are from the flow's final clock report of the
+layout of commit 7cb40d1. The stand-alone constraints of the hand-off give the
+values of each corner as numbers.
+
+========== ======== ========
+Clock      ss       ff
+========== ======== ========
+core_clk   2.615 ns 0.963 ns
+lclk       1.330 ns 0.502 ns
+hclk       0.967 ns 0.366 ns
+========== ======== ========
+
+At ss, for example, a client input may change no earlier than 2.615 ns after
+the ``core_clk`` edge at the pin, and must arrive no later than
+2.615 + 4.8 = 7.415 ns after it.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released through a
+two-stage synchronizer in its own domain. Any reset may be asserted at any
+time, alone or with the others, and every reset must stay low for at least
+100 ns. A reset ends at the second rising edge of its domain's clock after the
+input rises, and the first transfer on that domain's port may be sampled at
+the third.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Reset
+     - Domain
+     - What a reset of this domain alone does
+   * - ``core_rst_n``
+     - ``core_clk``
+     - Clears all provisioning, the descriptor memory, the pool, all
+       credits, counts, counters and the period index, and both sides of the
+       FIFO to the lanes. The lanes go on sending line idle containers.
+       ``cli_ready`` stays low and core registers answer ERROR until the core
+       has initialized, at most 2,000 ``core_clk`` cycles after the release.
+       ``STATUS.core_reset_seen`` is set, and software must provision again.
+   * - ``lrst_n``
+     - ``lclk``
+     - Drives ``tx_data`` and ``tx_ctl`` low while asserted, and ``tx_fclk``
+       keeps running. Both sides of the FIFO are cleared and the core stalls.
+       The container being written is lost and its cells return to the free
+       list. After the release the lanes send line idle containers until a
+       whole container reaches the FIFO's head. Provisioning, pool and counts
+       are kept. The first ``fr_slot`` may come at the third rising edge of
+       ``lclk`` after the release.
+   * - ``hresetn``
+     - ``hclk``
+     - Resets the AHB-Lite slave, which holds ``hreadyout`` at 1 and
+       ``hresp`` at 0. An access in flight is abandoned. A write may or may
+       not take effect, and it is never repeated. Core state is kept. The
+       master must not start an address phase before the third rising edge
+       of ``hclk`` after the release.
+
+The minimum of 100 ns is at least four cycles of every clock. It covers the
+synchronizers of the slowest clock that must see another domain's reset and
+those of the domain that leaves reset. The full rules are in the interface
+document, section Clocks and resets.
+
+Scan and test mode
+------------------
+
+Scan is full scan with muxed-D flip-flops in eight chains, none of which
+crosses a clock domain. All 7,587 registers are on a chain.
+
+===== ========== ======
+Chain Clock      Flops
+===== ========== ======
+0     core_clk   1,223
+1     core_clk   1,224
+2     core_clk   1,224
+3     core_clk   1,223
+4     core_clk   1,224
+5     core_clk   1,224
+6     lclk       156
+7     hclk       89
+===== ========== ======
+
+To shift, set ``test_mode`` and ``scan_en`` to 1, hold ``core_rst_n``,
+``lrst_n`` and ``hresetn`` high, and run ``core_clk``, ``lclk`` and ``hclk``
+at 20 MHz. With ``test_mode`` at 1 the reset synchronizers are bypassed, so
+the tester controls the resets directly. Each chain enters at ``scan_in[k]``
+and leaves at ``scan_out[k]``. Each scan output is gated with ``scan_en``, so
+it stays at 0 in the functional mode. In the functional mode, tie
+``test_mode`` and ``scan_en`` low.
+
+Sign-off found the shift mode with a worst setup slack of +2.382 ns at ss and
+a worst hold slack of +0.120 ns at ff. The own scan shift simulation of the
+final netlist (``make own-checks``) shifts through every chain, and it passed
+on the layout of commit 7cb40d1. No test patterns are delivered with the
+block.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Both are pins on
+met5, which the specification gives to the chip's power. The pins are
+horizontal straps 1.6 um wide that run across the core from x = 10.12 um to
+x = 3,561.32 um, at a pitch of 54.4 um for each net and 27.2 um apart from
+one another.
+
+========= ====================== ================================================
+Net       Straps                 Centre lines (y, um)
+========= ====================== ================================================
+``VDD``   32                     46.24, then every 54.4 up to 1,732.64
+``VSS``   33, and one of 491 um  19.04, then every 54.4 up to 1,759.84, and the
+                                 short strap at 1,174.70 (x 1,546.12 to
+                                 2,037.32)
+========= ====================== ================================================
+
+Below met5 the block has its own met4 straps (1.6 um at 54.4 um) and met1
+rails, and each SRAM ring is reached from the met5 straps. Over the block, the
+block's straps take the place of the chip's met5 grid. Align the chip's met5
+straps with them and join them at the west end, the east end or both. The
+straps end 10.12 um inside the west and east edges of the block.
+
+The specification limits the static IR drop to 3% per rail, taking 3 mW for
+each SRAM. The limit covers the whole path from the chip's supply to the
+block's cells, because the chip's drop and the block's drop add. The block's
+share is its own measured drop, which sign-off found to be 0.061% on ``VDD``
+and 0.060% on ``VSS`` (1.09 mV) with the supplies held at the met5 pins. That
+leaves 2.939% on ``VDD`` and 2.940% on ``VSS`` for the chip. The block's
+analysis held every pin shape at the supply over its whole length, so you
+must count in the chip's share the drop along the 3.55 mm straps from the
+points where you feed them.
+
+Sign-off estimated the power at 113.5 mW at tt in the workload run, of which
+65.6 mW is in the nine SRAMs. The IR-drop analysis takes 3 mW for each SRAM,
+as the specification asks, which is less than this estimate.
+
+Keep-outs
+---------
+
+The LEF obstructs met1 to met4 over the whole outline, so no chip wiring may
+cross the block below met5, and met5 over the block carries only the straps
+above. Leave room south of the block to reach every pin from the south on
+met2.
+
+Inside the block, the nine SRAMs stand in two rows above a logic band of
+700 um, mirrored so that their read ports face south. Each SRAM has a hard
+placement halo of 10 um. A soft placement blockage covers the macro rows, the
+channel between them and the north corridor, from y = 692.06 um to the top of
+the core, so that the logic stays in the south band.
+
+=========== ========================== =================== ===============
+Name        Instance                   Origin (x, y, um)   Size (um)
+=========== ========================== =================== ===============
+P0          ``u_pool.g_bank[0]``       71.76, 702.06       683.1 x 416.54
+P1          ``u_pool.g_bank[1]``       814.66, 702.06      683.1 x 416.54
+L0          ``u_bufmgr.u_link_lo``     1,557.56, 706.64    455.3 x 446.46
+P2          ``u_pool.g_bank[2]``       2,072.76, 702.06    683.1 x 416.54
+P3          ``u_pool.g_bank[3]``       2,815.66, 702.06    683.1 x 416.54
+D           ``u_bufmgr.u_desc``        71.76, 1,219.56     683.1 x 416.54
+P4          ``u_pool.g_bank[4]``       814.66, 1,219.56    683.1 x 416.54
+L1          ``u_bufmgr.u_link_hi``     1,557.56, 1,217.24  455.3 x 446.46
+P5          ``u_pool.g_bank[5]``       2,072.76, 1,219.56  683.1 x 416.54
+=========== ========================== =================== ===============
+
+The pool and descriptor macros are ``sky130_sram_2kbyte_1rw1r_32x512_8`` and
+the link macros ``sky130_sram_1kbyte_1rw1r_8x1024_8``, all with the
+orientation FS in the DEF.
+
+Figures that rest on typical SRAM timing
+----------------------------------------
+
+The PDK gives the SRAMs a typical Liberty view only. The block times them with
+that view at every corner under a derate of 10%, so every figure below that
+passes through an SRAM is an estimate. The slacks are the worst at the
+registers and pins named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value and run
+   * - Setup at the pool's read capture register (``u_pool.rd_data``),
+       which has half a cycle after the SRAM read
+     - +1.35 ns at ss, flow's final timing of the layout of commit 7cb40d1
+   * - Setup at the buffer manager's registers that take link-table and
+       descriptor reads (``free_head``, ``stage2_data``,
+       ``stage4_link_data``)
+     - +2.03 ns at ss, same run
+   * - Hold at every register that takes SRAM read data
+     - at least +0.27 ns at ff, same run
+   * - Setup into SRAM address, data, mask and select pins
+     - +2.03 ns at ss (``u_bufmgr.u_desc`` address), same run
+   * - Hold into SRAM pins
+     - +0.41 ns at ff (``u_pool.g_bank[4]`` address), same run
+   * - Power of the SRAMs
+     - 65.6 mW at tt, whole sign-off at commit 2310948
+
+The worst slacks of the design do not pass through an SRAM. At commit 2310948
+sign-off's worst functional setup was a lane output (+0.200 ns at ss), its
+worst register-to-register setup the pacer's accumulator (+0.761 ns at ss),
+and its worst hold the release of the fabric reset at ``u_ahb.addr_q``
+(+0.104 ns at ff).
+
+Known limits
+------------
+
+These points are open in this release. None of them fails a sign-off check.
+
+- ``NUM_FLOWS`` is 32, so the 5-bit ``cli_flow`` cannot carry a flow number
+  at or above it. The drop of such a cell is never exercised and
+  ``DROP_FLOW`` stays 0.
+- An announcement that falls into the slots cut by a period catch-up is lost,
+  and that flow's first container then goes out unannounced. This follows
+  from the design and was not seen in a run.
+- A flow flushed while it is enabled and its cells are arriving can let a
+  word that reaches the pins just after the flush take the new credit. To
+  avoid it, disable a flow before you flush it.
+- No run produced back pressure from the pool, so the credit case that
+  needs it is approximated in the testbench.
+- Seven mutants survive. Each is a change that no port sequence can show, or
+  that needs more than 8,191 slots without ``fr_period``.
+- Sign-off's DRC did not check density, so the chip's density check must
+  cover the block. LVS treated the SRAMs as black boxes.
+- The duty cycle of ``tx_fclk`` at the pins was not measured, and the IR drop
+  was not analysed with the SRAMs at their estimated power.
+- No constraint mode covers the capture cycle of scan test, with
+  ``test_mode`` at 1 and ``scan_en`` at 0.
