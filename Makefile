@@ -10,6 +10,7 @@ all: ci
 
 include flow/Makefile
 include signoff.mk
+include handoff.mk
 
 # the checks that run at every landing
 CI_STEPS := lock model-check bench-signoff flow-ci equiv-ci early-ci floorplan-check-ci

@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OWN_CHECKS = lane-table clock-tree utilization netlist-reset scan-shift npc-pairs
 
-.PHONY: own-checks own-checks-selftest signoff $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-selftest signoff lane-table-doc $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
 # Run each target of $(1) in turn, count the results and fail if any failed
 define run_each
@@ -54,6 +54,15 @@ lane-table:
 	    if [ -f $(OWN_BUILD)/lane_table_$$corner.txt ]; then sed -n '/^lane  *earliest/,$$p' $(OWN_BUILD)/lane_table_$$corner.txt; \
 	    else tail -5 $(OWN_BUILD)/lane_table_$$corner.log; echo "lane-table: no table at $$corner"; status=1; fi; \
 	done; \
+	exit $$status
+
+# Lane table document, written even where a lane misses so that the miss is on record
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+lane-table-doc:
+	@status=0; \
+	$(OWN_MAKE) lane-table || status=1; \
+	LANE_DOC=doc/lane_table.rst LANE_COMMIT=$(LAYOUT_COMMIT) OWN_BUILD=$(OWN_BUILD) tclsh scripts/lane_table.tcl || status=1; \
 	exit $$status
 
 lane-table-selftest:
