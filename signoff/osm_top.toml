@@ -32,14 +32,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# The rtl check reads the RTL with another front end, which names the registers of these units'
-# run-time indexed arrays by flat bit and merges some registers that synthesis keeps, so they find
-# no partner. The equivalence check of the flow proves the netlist equal to the RTL as synthesis
-# reads it, and what these registers feed rests on the random runs.
-[[retimed]]
-registers = ["u_bufmgr.*", "u_ingress.u_rx.*", "enq_cell"]
-reason = "synthesis keeps these units' arrays and duplicate registers under names that the rtl check's reader does not give them; the equivalence check proves the netlist equal to the RTL"
-
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM views limit the address and mask slew to 0.04 ns, the edge of their tables, which no cell drives; these pins are held to the SDC's limit instead"
