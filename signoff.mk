@@ -12,7 +12,7 @@ FINAL_NETLIST = $(FLOW_BUILD)/10_fill.v
 SCAN_CHAINS = $(FLOW_BUILD)/scan_chains.txt
 PYTHON_EXE ?= python3
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-OWN_CHECKS = lane-table clock-tree utilization netlist-reset scan-shift npc-pairs
+OWN_CHECKS = lane-table clock-tree utilization netlist-reset scan-shift npc-pairs bufmgr-checks
 
 .PHONY: own-checks own-checks-selftest signoff $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -163,3 +163,22 @@ npc-pairs-selftest:
 	fi
 	@grep -E "FAIL" $(OWN_BUILD)/npc_pairs_case.log || { echo "npc-pairs: the run failed without a miss"; exit 1; }
 	@echo "npc-pairs: the and2_0 abutment was caught"
+
+# Buffer manager pipeline against its model's cases and the one-cycle fill update, from inside the RTL
+bufmgr-checks:
+	@RTL_SIM="$(RTL_SIM)" scripts/bufmgr_checks.sh $(OWN_BUILD)/bufmgr
+
+bufmgr-checks-selftest:
+	@mkdir -p $(OWN_BUILD)/bufmgr_case
+	@echo "bufmgr-checks: the RTL edited by tests/cases/bufmgr_link_bypass_off.sed must fail"
+	@sed -f tests/cases/bufmgr_link_bypass_off.sed rtl/osm_bufmgr.sv > $(OWN_BUILD)/bufmgr_case/osm_bufmgr.sv
+	@if cmp -s rtl/osm_bufmgr.sv $(OWN_BUILD)/bufmgr_case/osm_bufmgr.sv; then \
+	    echo "bufmgr-checks: the case changed nothing in the RTL"; exit 1; \
+	fi
+	@if RTL_SIM="$(RTL_SIM)" BUFMGR_ENGINES=sim BUFMGR_RUNS=pacer_spread scripts/bufmgr_checks.sh $(OWN_BUILD)/bufmgr_case \
+	        $(OWN_BUILD)/bufmgr_case/osm_bufmgr.sv > $(OWN_BUILD)/bufmgr_case.log 2>&1; then \
+	    echo "bufmgr-checks: the missing link bypass was not caught"; exit 1; \
+	fi
+	@grep -m 1 "bufmgr_case2_link_bypass_stage2\]" $(OWN_BUILD)/bufmgr_case/sim/pacer_spread.log || \
+	    { echo "bufmgr-checks: the run failed without the case 2 check"; exit 1; }
+	@echo "bufmgr-checks: the missing link bypass was caught"
