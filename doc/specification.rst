@@ -625,7 +625,16 @@ The testbench drives these cases through the ports in the checks
 (run ``credits``), and ``bufmgr_case6_release_during_enqueue`` (run
 ``workload``). The exact cycle alignment inside the pipeline cannot be seen at
 the ports, so each check sweeps the phase of its requests and checks the cells'
-data and order.
+data and order. A checker bound to the pipeline (``make bufmgr-checks``) then
+counts each case as it happens inside the buffer manager, with checks
+``bufmgr_case1`` to ``bufmgr_case8`` on its outcome, and checks that a
+registered descriptor's fill reaches the write port in one cycle, also through
+the same-flow bypass (``bufmgr_fill_update``, ``bufmgr_fill_update_bypass``).
+A run fails when a case that it must hit stays at zero: cases 1, 2, 4 and 5 in
+``pacer_spread`` (whose trickle of flow 0 leaves 97% of the cycles empty, so
+that successive cells of the flow are not successive in the free list), cases
+3, 4, 6 and 8 in ``workload`` and ``credits``, and cases 7 and 8 in
+``period_shrink``.
 
 Rate control and pacing
 -----------------------
