@@ -92,7 +92,8 @@
       "+test=overload +seed=8 +verilator+rand+reset+2",
       "+test=pacer_spread +seed=9 +verilator+rand+reset+2",
       "+test=period_shrink +seed=10 +verilator+rand+reset+2",
-      "+test=line_stall +seed=11 +verilator+rand+reset+2"
+      "+test=line_stall +seed=11 +verilator+rand+reset+2",
+      "+test=period_gap +seed=12 +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },
