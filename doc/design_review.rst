@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it.
 Each finding below keeps its failing case, its severity, the fix taken into
 the plan, and the test or run that covers it. A second review of the plan
-added the cases R2-1 to R2-6. Where a cover is still missing, the row says so.
+added the cases R2-1 to R2-6, and a closure review of the signed-off design
+added C-1 to C-6. Where a cover is still missing, the row says so.
 
 First review
 ------------
@@ -167,7 +168,7 @@ Second review
        waiting. The lanes report how many slots late it went, and the pacer
        ends that period as many slots early (the specification, section Period
        catch-up).
-     - Testbench run ``line_stall`` (``case5_resume_at_once``, ``case5_no_idle_run``, ``case5_catch_up``, ``underrun_realign``, ``gap_spanning_period``).
+     - Testbench run ``line_stall`` (``case5_resume_at_once``, ``case5_no_idle_run``, ``case5_catch_up``, ``underrun_realign``, ``gap_spanning_period``), and run ``period_gap`` for a framer that stops ``fr_period`` (``period_hold_without_fr_period``, ``late_count_saturation``, ``catch_up_cut_length``).
    * - R2-6
      - A newly enabled flow has no container in which to announce its first
        count.
@@ -175,3 +176,90 @@ Second review
      - An idle container of the period before carries the first count with
        the announce bit, and the start waits for a free idle slot.
      - Testbench runs ``reprovision`` and ``period_shrink`` (``case6_announce``, ``announce_first_count``, ``announce_tributary``).
+
+Closure review
+--------------
+
+The signed-off design was read again as a block owner would before hand-off,
+for exceptions whose kind is not true and for behaviour that no run showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C-1
+     - The sign-off configuration listed the buffer manager and the ingress
+       writer as retimed, which synthesis does not do. The rtl check's
+       reader flattens an unpacked array of registers into one vector and
+       names an entry aliased to an output port after the port, so 75
+       registers on each side found no partner. The assembler's pool read
+       indexed an 11-entry array with a 4-bit slot, which one reader takes as
+       able to pass the end.
+     - serious
+     - The ingress word FIFO and spare stack are one generate entry a word
+       with decoded enables, the enqueue queue is a head and a tail register
+       set, and the assembler picks the cell by a bounded loop. The retimed
+       entry is removed.
+     - The rtl check with every register and macro input proved (run record
+       RTL reading), and the flow's equivalence check.
+   * - C-2
+     - An announcement that falls into the slots cut by a period catch-up is
+       lost, so the flow's first container, or a changed count, goes out
+       unannounced.
+     - serious
+     - The end of a cut period keeps P and the current and next counts, and
+       the next period announces them again (specification, section Period
+       catch-up).
+     - Testbench run ``pacer_spread`` (``late_start_first_announce``,
+       ``late_start_count_change``) and, in every run, ``cut_period_repeat``,
+       ``count_from_full_period`` and ``first_count_announced``. All fail on
+       the RTL before the fix.
+   * - C-3
+     - A flush of an enabled flow lets a word of the old queue that reaches
+       the pins after the flush take the new credit.
+     - moderate
+     - A CTRL write with flush gets ERROR while the flow is enabled or when
+       it sets enable (interface, section Registers).
+     - Testbench run ``credits`` (``flush_enabled_refused``), which fails on
+       the RTL before the fix.
+   * - C-4
+     - No run held ``cli_ready`` low while ``cli_valid`` was high, so the
+       ingress word FIFO never held more than one word and credit case 2 was
+       only approximated.
+     - moderate
+     - None in the design. The specification gives the reason for the
+       FIFO's depth (section Receiving cells): the credit rule keeps a spare
+       cell ready for every credited first word, and the buffer manager takes
+       an enqueue within a few cycles, so no port sequence found fills the
+       FIFO past one word. Credit case 2 cannot occur at the ports, since a
+       new credit waits for the flush to be served.
+     - Run ``period_gap`` holds ``cli_valid`` high through the post-reset
+       initialization (``ready_after_initialization``), and run ``credits``
+       lands a flush inside a burst of the flow's cells with the line stopped
+       (``credit_case2_new_credit_after_flush``). Run record Back pressure on
+       the client bus and the last survivors. The FIFO's two shift-path mutants stay listed as
+       survivors.
+   * - C-5
+     - Seven mutants survived the testbench, among them the lane's late-count
+       saturation, which needs more than 8,191 slots without ``fr_period``.
+     - moderate
+     - COVER_C5_FIX
+     - COVER_C5
+   * - C-6
+     - The buffer manager's cycle alignment cannot be seen at the ports, so
+       the testbench swept request phases without showing that each model
+       counterexample's interleaving was hit, and the one-cycle fill update
+       was taken on trust.
+     - moderate
+     - A checker bound to the buffer manager's pipeline signals holds named
+       checks for cases 1 to 8, the stage descriptors and the fill update
+       with its same-flow bypass, and counts a cover for each. A run fails
+       when a cover that it must hit stays at zero.
+     - ``make bufmgr-checks`` in Verilator and in the simulator; the workload
+       run gives 33,978 fill updates, 181 of them through the bypass one
+       cycle apart.

@@ -232,6 +232,19 @@ arrive before the client sees ``cli_ready`` fall. With no back pressure from
 the pool or the buffer manager, ``cli_ready`` stays 1 and the bus runs at one
 word every cycle.
 
+The word stage waits only when the spare stack is empty at a first word or
+the enqueue queue is full at a last word. The credit rule and the free list's
+offer keep a spare cell ready for every credited first word, and the buffer
+manager takes an enqueue within a few cycles even when the assembler, the rate
+controller and the register port all use the descriptor pipeline, so the FIFO
+rarely holds more than one word. ``cli_ready`` is lowered once the FIFO's
+words, the word in the input register and the word that the client may still
+move in the cycle in which it sees ``cli_ready`` at 1 could exceed three, so
+the four entries take every word that arrives after a wait begins, without a
+combinational ready. In the testbench the FIFO
+never holds more than one word, and under a heavier random load (six seeds of
+376,000 cycles at P = 128) it held two words once and never three.
+
 The word stage checks the first word of every cell, in this order:
 
 ============================================================ ================== ================
@@ -374,7 +387,11 @@ Cases found by the model
 
 Each case is also a scenario of the testbench run ``credits``: checks
 ``credit_case1_pick_after_reprovision``, ``credit_case2_old_cell_after_flush``
-with ``credit_case2_one_event_per_cell``, and ``credit_case3_client_drift``.
+with ``credit_case2_one_event_per_cell`` and
+``credit_case2_new_credit_after_flush``, and ``credit_case3_client_drift``.
+Case 2 cannot occur exactly at the ports, since a flow gets no new credit until
+its flush is served, at least about eight cycles after the pulse, and a word
+waits in the FIFO for one cycle at most.
 
 === =========================================================================== ===========================================================================
 No. Case                                                                        Fix

@@ -98,6 +98,13 @@ the flush marks of the ingress words removed
 (``tests/cases/ingress_no_flush_mark.patch``) every run still passes, so the
 marks are not visible at the ports while the flush holds new credits back.
 
+Once a flush of an enabled flow got ERROR (run record Announcements in cut
+periods and the flush of an enabled flow), the check was changed to the
+documented order: the flow is disabled before the burst, and the flush and a
+new enable are written inside it. On the RTL with both rules the bench passed
+12 of 12 runs, and with the credit issue ignoring ``flush_busy`` the run
+``credits`` failed again (on ``cell_data_order``, ahead of this check).
+
 Survivors
 ---------
 
