@@ -44,8 +44,9 @@ $(HANDOFF_BUILD)/osm_top.def: $(FLOW_BUILD)/10_fill.def
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_BUILD)/osm_top.gds: $(FLOW_BUILD)/osm_top.gds scripts/handoff_gds.py
-	$(call handoff_session,gds,python3 scripts/handoff_gds.py $< $@)
+$(HANDOFF_BUILD)/osm_top.gds: $(FLOW_BUILD)/osm_top.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 handoff-layout: $(LAYOUT_COPIES) $(HANDOFF_BUILD)/osm_top.gds
 

@@ -9,6 +9,7 @@ import klayout.db as db
 CELL_LIBRARY = "sky130_fd_sc_hd"
 MASTERS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"]
 VIA_LAYERS = {"via": (68, 44), "via2": (69, 44), "via3": (70, 44)}
+PIN_LAYERS = {"met2": (69, 16, 20), "met5": (72, 16, 20)}
 
 
 def signal_vias(def_file):
@@ -108,6 +109,21 @@ def main():
     print(f"gds merge: {routed} signal vias in the DEF, {cuts} via cuts on via to via3 in the GDS")
     if cuts < routed:
         sys.exit("gds merge: fewer via cuts than signal vias, the routing lost its vias")
+
+    # Draw every top-level pin shape on its metal too. The DEF reader puts pins on the pin datatype
+    # only, so a chip wire that ends on a pin's outer part would touch no metal.
+    for name, (number, pin_type, drawing_type) in PIN_LAYERS.items():
+        pin_index = layout.find_layer(number, pin_type)
+        if pin_index is None:
+            sys.exit(f"gds merge: no {name} pin shapes")
+        drawing_index = layout.layer(number, drawing_type)
+        pins = db.Region(top.shapes(pin_index))
+        if pins.is_empty():
+            sys.exit(f"gds merge: no {name} pin shapes in the top cell {top.name}")
+        bare = pins - db.Region(top.begin_shapes_rec(drawing_index))
+        top.shapes(drawing_index).insert(pins)
+        print(f"gds merge: {name}: {pins.count()} pin shapes drawn, {bare.area() * layout.dbu ** 2:.3f} um2 of them "
+              f"had no metal before")
 
     layout.write(out_file)
     print(f"gds merge: wrote {out_file} with top cell {top.name}, {layout.cells()} cells")
