@@ -248,8 +248,16 @@ for exceptions whose kind is not true and for behaviour that no run showed.
      - Seven mutants survived the testbench, among them the lane's late-count
        saturation, which needs more than 8,191 slots without ``fr_period``.
      - moderate
-     - COVER_C5_FIX
-     - COVER_C5
+     - None in the design. The testbench gained run ``period_gap``, which
+       stops ``fr_period`` for 8,215 slots, and a line reset in run
+       ``resets`` that holds the core in reset across a slot with
+       ``fr_period``. The survivors that remain are argued in the run
+       records Back pressure on the client bus and the last survivors, and
+       Closure at the cause.
+     - Run ``period_gap`` (``late_count_saturation``,
+       ``catch_up_cut_length``) and run ``resets``
+       (``line_reset_period_hold``), each failing on its mutant's patch in
+       ``tests/cases``.
    * - C-6
      - The buffer manager's cycle alignment cannot be seen at the ports, so
        the testbench swept request phases without showing that each model
