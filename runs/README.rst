@@ -83,6 +83,15 @@ in the records.
      - 0
      - 45.04% utilization
      - 2310948 (layout of 7cb40d1), SIGNOFF PASS
+   * - closure
+     - layout and sign-off groups with ``--only``
+     - +0.46 (flow), +0.20 (sign-off)
+     - 0.00
+     - +0.11 (ff)
+     - 0
+     - 0 (DRC and LVS of the drawn pins on the earlier layout)
+     - 45.02% utilization
+     - f02598e
 
 Records:
 
@@ -97,5 +106,14 @@ Records:
 - ``period_catch_up.rst``: the last RTL changes (period catch-up, hold after
   any gap, credits held during a flush) and the mutant survivors.
 - ``second_signoff.rst``: the whole sign-off run at the frozen RTL.
-- ``signoff.csv``: the main figures of the whole run, written by sign-off's
-  ``--record`` and compared by its record check.
+- ``rtl_reading.rst``: why the rtl check found no partner for the ingress
+  writer's registers, and the recoded arrays.
+- ``announce_and_flush.rst``: the rules for announcements in cut periods and
+  for the flush of an enabled flow, in the documents, the model and the RTL.
+- ``back_pressure_and_mutants.rst``: the conditions that hold ``cli_ready``
+  low, credit case 2, the run without ``fr_period`` and the mutant survivors.
+- ``closure.rst``: the closure review C-1 to C-6, with the before-and-after
+  table.
+- ``signoff.csv``: the main figures, written by sign-off's ``--record`` (with
+  ``--only`` it renews those groups' figures) and compared by its record
+  check.
