@@ -9,47 +9,164 @@ is one flat level in the sky130 high-density library, 3,571.44 by 1,787.04 um,
 and every signal pin is on its south edge, facing the framer, the aggregator
 and the fabric.
 
-The block is signed off. The whole sign-off run at commit 2310948 ended in
-SIGNOFF PASS in both modes at ss, tt and ff (run record Second whole sign-off),
-on the layout that the flow of commit 7cb40d1 builds from the RTL frozen at
-commit 32929e8. Unless a figure below names another run, it comes from that
-sign-off run or from the flow's own reports and checks of the same layout.
+The layout of commit e4e8755 is built by the flow from the RTL that closes
+review findings C-1 to C-3 (design review, section Closure review). The block
+is signed off at this commit only if the whole sign-off run and the release
+run of sign-off at commit e4e8755 both end in SIGNOFF PASS. The figures below
+are of the layout of commit e4e8755, and each names the run that made it:
+sign-off's groups run with ``--only`` on that layout, the flow's final timing,
+or the own checks of ``make own-checks``. IR drop, DRC, LVS and the skew at
+the port registers come only from the whole sign-off at commit e4e8755, so
+the figures given for them here are those of the previous whole sign-off at
+commit 2310948 (run record Second whole sign-off).
+
 The behaviour at the ports and the registers is given in the interface
-document. This guide covers what you need to place, connect, time and power
-the block in the chip.
+document. A ``CTRL`` write with flush gets ERROR while the flow is enabled or
+when it sets enable, so your software must tear a flow down with a disable
+and a separate flush (interface, section Registers). This guide covers what
+you need to place, connect, time and power the block in the chip.
 
 Views
 -----
 
-``make handoff`` builds every view from the checkout, writes it to
-``build/handoff/`` and runs the project's own check of the views.
+``make handoff`` builds every view from the checkout and writes it to
+``build/handoff/``. It also writes the lane table again from the routed
+design and runs the project's own check of the views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 16 30 54
 
    * - View
+     - Files
      - Contents
-   * - Routed database and DEF
-     - The routed and filled layout, with the SRAMs as fixed instances
+   * - Routed database
+     - ``osm_top.odb``
+     - The routed and filled layout in the router's own database format,
+       which OpenROAD cannot read
+   * - DEF
+     - ``osm_top.def``
+     - The same layout, with the SRAMs as fixed instances
    * - GDS
-     - The layout with the SRAM layouts merged in
+     - ``osm_top.gds``
+     - The layout with the SRAM layouts merged in, and every top-level pin
+       shape also drawn on its metal (met2 for the signals, met5 for the
+       supplies)
    * - LEF abstract
+     - ``osm_top.lef``
      - The outline, the signal pins on met2 along the south edge in the
        frozen order, the supply pins on met5, and obstructions on met1 to
        met4 over the whole block
-   * - Liberty at ss, tt and ff
-     - A timing model for each corner, each written in a session of its own
-       from constraints without ``set_driving_cell``, so that your own
-       drivers set the input transitions
    * - Netlists
+     - ``osm_top.v``, ``osm_top.pg.v``
      - The final netlist, and the same netlist with the supply pins
        ``VDD`` and ``VSS``
    * - SPEF
-     - Extracted parasitics for each corner
+     - ``osm_top.ss.spef``, ``osm_top.tt.spef``, ``osm_top.ff.spef``
+     - Extracted parasitics with maximum, nominal and minimum RC
    * - SDC
-     - Stand-alone constraints for the functional and the scan shift mode,
-       with every port budget resolved to a number
+     - ``osm_top.func.sdc``, ``osm_top.shift.sdc``
+     - Stand-alone constraints for the functional and the scan shift mode.
+       Every port budget is resolved to a number against a named reference
+       register, chosen at ss. Read alone, each file times every port within
+       1 ps of the project's constraints at ss.
+   * - Liberty
+     - ``osm_top.func.ss.lib``, ``osm_top.func.tt.lib``,
+       ``osm_top.func.ff.lib``, ``osm_top.shift.ss.lib``,
+       ``osm_top.shift.tt.lib``, ``osm_top.shift.ff.lib``
+     - A timing model for each mode and corner, each written in a session
+       with only that corner loaded, from the mode's constraints without
+       ``set_driving_cell``, so that your own drivers set the input
+       transitions
+
+The view check (``scripts/check_views.py``) holds the LEF pins, the netlist
+ports and the Liberty pins to one set of ports, with the same directions and
+bus ranges. It also requires each Liberty view to have its mode's clocks and,
+for every port with a budget, a setup and a hold arc at an input or a
+clock-to-output arc at an output. The scan outputs are held at 0 in the
+functional mode, so the functional views give them no arc.
+``make handoff-selftest`` shows the check failing on the bad views in
+``tests/cases/views_bad.*``. On the layout of commit e4e8755 every view
+passed it.
+
+Port timing of the views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` also times a few ports of each functional view, in a top
+that only instantiates it, against the same ports of the routed design with
+its SPEF. Both sessions set the budgets of the client bus and the AHB-Lite
+port against the clock pin, because a view has no clock tree in which to find
+a reference register. Their slacks are therefore not sign-off figures, and
+the hold slacks of ``cli_data`` at every corner and of ``hwdata`` at tt and
+ff are negative there for that reason. The table gives some of the figures of
+the layout of commit e4e8755, in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - Port
+     - Figure
+     - ss, design
+     - ss, view
+     - ff, design
+     - ff, view
+   * - ``cli_data[0]``
+     - hold slack
+     - -1.720
+     - -1.720
+     - -0.707
+     - -0.707
+   * - ``cli_ready``
+     - late arrival
+     - 4.614
+     - 4.614
+     - 1.591
+     - 1.591
+   * - ``hwdata[0]``
+     - setup slack
+     - 7.671
+     - 7.671
+     - 8.283
+     - 8.283
+   * - ``hrdata[0]``
+     - early arrival
+     - 2.240
+     - 2.238
+     - 0.777
+     - 0.777
+   * - ``fr_slot``
+     - hold slack
+     - 1.505
+     - 1.505
+     - 1.066
+     - 1.066
+   * - ``tx_ctl[3]``
+     - late arrival
+     - 2.254
+     - 2.255
+     - 0.826
+     - 0.826
+   * - ``tx_ctl[3]``
+     - setup slack
+     - 0.203
+     - 0.082
+     - 0.247
+     - 0.199
+   * - ``tx_ctl[3]``
+     - hold slack
+     - 0.309
+     - 0.189
+     - 0.447
+     - 0.399
+
+Every arc of the inputs, the client bus and the AHB-Lite port agrees within
+5 ps. The lane outputs (``tx_data``, ``tx_ctl``) agree in arrival within
+2 ps, but the view gives their setup and hold slacks about 0.12 ns lower at
+ss, 0.07 ns at tt and 0.05 ns at ff. The lane flops and ``tx_fclk`` share the
+clock path up to the lane's leaf buffer, and a view cannot credit that shared
+path. The lane window at the pins is therefore given by the lane table, not by
+the views. The shift views are checked for their pins and arcs only.
 
 Outline and pins
 ----------------
@@ -57,7 +174,7 @@ Outline and pins
 The die is 3,571.44 by 1,787.04 um, 2:1 with its long side south. The
 standard-cell rows start 10.12 um inside the west and east edges and 5.44 um
 inside the south and north edges, which gives a core of 3,551.2 by
-1,776.16 um at 45.04% utilization.
+1,776.16 um at 45.02% utilization (own utilization check).
 
 All 198 signal pins are on met2 on the south edge, in the frozen order west
 to east. Each pin is a 0.14 by 0.49 um shape at the die edge. Within a bus
@@ -109,7 +226,7 @@ met2 track grid, so a pitch of 10.0 um appears as 9.66 or 10.12 um.
      - 3,419.87 to 3,452.99
      - 11.04
 
-The positions are those of the routed DEF of commit 7cb40d1, and the
+The positions are those of the routed DEF of commit e4e8755, and the
 floorplan check of every landing holds the side, the layer and the order. The
 supply pins are described under Power.
 
@@ -134,34 +251,34 @@ four forwarded clocks.
      - 12.0 ns
      - 0.36 ns
      - skew 0.6 ns, insertion 3.5 ns
-     - 0.443 ns, 2.782 ns
+     - 0.288 ns, 2.990 ns
    * - ``lclk``
      - framer, 78.125 MHz
      - 12.8 ns
      - 0.384 ns
      - skew 0.5 ns, insertion 3.0 ns
-     - 0.080 ns, 1.373 ns
+     - 0.109 ns, 1.385 ns
    * - ``hclk``
      - fabric, 50 MHz
      - 20.0 ns
      - 0.6 ns
      - none stated
-     - 0.041 ns, 0.979 ns
+     - 0.068 ns, 1.221 ns
    * - ``tx_fclk[3:0]``
      - generated in the block from ``lclk``
      - 12.8 ns
      - 0.384 ns
      - within 1.5 ns of one another
-     - 0.034 ns apart
+     - 0.059 ns apart
 
-Hold uncertainty is 0.05 ns on every clock. The ``core_clk`` and ``lclk``
-figures come from the own clock tree check and the ``tx_fclk`` spread from
-the own lane table (``make own-checks``). The ``hclk`` figures come from the
-flow's final clock report, all of the layout of commit 7cb40d1. At ff the
-``core_clk`` tree has a skew of 0.122 ns and an insertion delay of 1.002 ns.
-The ``core_clk`` figures include the SRAM clock pins. Sign-off measured a skew
-of 0.164 ns at the ``core_clk`` port registers at ss, against a limit of
-0.5 ns.
+Hold uncertainty is 0.05 ns on every clock. The tree figures come from the
+own clock tree check and the ``tx_fclk`` spread from the own lane table
+(``make own-checks``), both of the layout of commit e4e8755. At ff the
+``core_clk`` tree has a skew of 0.102 ns and an insertion delay of 1.088 ns.
+The ``core_clk`` figures include the SRAM clock pins. Sign-off limits the skew
+at the ``core_clk`` port registers to 0.5 ns. That check runs only in the
+whole sign-off at commit e4e8755, and it found 0.164 ns at ss in the previous
+whole sign-off at commit 2310948.
 
 The 32 word registers of the FIFO between the core and the lanes each have an
 integrated clock gate (``sky130_fd_sc_hd__sdlclkp``) on ``core_clk``, and
@@ -196,23 +313,23 @@ this leaves at least 5.8 ns of setup and 5.8 ns of hold at the block's pins.
      - ff, minimum RC
    * - Lane data and control minus ``tx_fclk``, all lanes
      - -0.6 to +0.6 ns
-     - -0.183 to -0.097 ns
-     - -0.082 to -0.069 ns
+     - -0.195 to -0.097 ns
+     - -0.084 to -0.070 ns
    * - Spread of the four ``tx_fclk``
      - at most 1.5 ns
-     - 0.034 ns
-     - 0.019 ns
+     - 0.059 ns
+     - 0.020 ns
    * - Worst setup and hold slack of the lane outputs
      - at least 0
-     - +0.20 ns, +0.26 ns
+     - +0.20 ns, +0.24 ns
      - +0.25 ns, +0.43 ns
 
 The first two rows come from the own lane table, which lists every lane at
 both corners, and the last from the flow's final timing, both of the layout
-of commit 7cb40d1. The negative offsets mean
-that the data changes slightly before its clock edge at the pins. In the
-whole sign-off at commit 2310948 the worst functional setup of the block was
-a lane output (``tx_ctl[2]``, +0.200 ns at ss).
+of commit e4e8755. The negative offsets mean that the data changes slightly
+before its clock edge at the pins. In sign-off's slack group on the same
+layout the worst functional setup of the block is a lane output
+(``tx_ctl[3]``, +0.201 ns at ss).
 
 The window holds at the block's pins only. Skew between a lane's ten wires on
 the way to the framer adds to it, so route each lane as one matched group. The
@@ -223,6 +340,12 @@ The framer's strobes ``fr_slot`` and ``fr_period`` are captured in plain
 flip-flops on a leaf of their own beside the ``lclk`` pin. If ``fr_slot`` is
 sampled high at rising edge k of ``lclk``, word 0 of the slot's container is
 launched by edge k + 3, within the specification's limit of 4 cycles.
+
+A period-start container that goes out late makes the block end that period
+early, so that the next period starts with ``fr_period`` again. The end of
+such a cut period holds the counts, and the next period announces them again,
+so no count is used before a full period has announced it (specification,
+section Period catch-up).
 
 Port budgets
 ------------
@@ -299,20 +422,21 @@ In both modes the constraints drive every input from a
 to 1.5 ns.
 
 The mean register arrivals below are from the flow's final clock report of the
-layout of commit 7cb40d1. The stand-alone constraints of the hand-off give the
-values of each corner as numbers.
+layout of commit e4e8755. The stand-alone constraints of the hand-off set each
+budget against a named reference register, so a timer takes that register's
+arrival at each corner.
 
 ========== ======== ========
 Clock      ss       ff
 ========== ======== ========
-core_clk   2.615 ns 0.963 ns
-lclk       1.330 ns 0.502 ns
-hclk       0.967 ns 0.366 ns
+core_clk   2.872 ns 1.056 ns
+lclk       1.349 ns 0.532 ns
+hclk       1.183 ns 0.448 ns
 ========== ======== ========
 
-At ss, for example, a client input may change no earlier than 2.615 ns after
+At ss, for example, a client input may change no earlier than 2.872 ns after
 the ``core_clk`` edge at the pin, and must arrive no later than
-2.615 + 4.8 = 7.415 ns after it.
+2.872 + 4.8 = 7.672 ns after it.
 
 Resets
 ------
@@ -365,7 +489,7 @@ Scan and test mode
 ------------------
 
 Scan is full scan with muxed-D flip-flops in eight chains, none of which
-crosses a clock domain. All 7,587 registers are on a chain.
+crosses a clock domain. All 7,588 registers are on a chain.
 
 ===== ========== ======
 Chain Clock      Flops
@@ -373,7 +497,7 @@ Chain Clock      Flops
 0     core_clk   1,223
 1     core_clk   1,224
 2     core_clk   1,224
-3     core_clk   1,223
+3     core_clk   1,224
 4     core_clk   1,224
 5     core_clk   1,224
 6     lclk       156
@@ -388,11 +512,11 @@ and leaves at ``scan_out[k]``. Each scan output is gated with ``scan_en``, so
 it stays at 0 in the functional mode. In the functional mode, tie
 ``test_mode`` and ``scan_en`` low.
 
-Sign-off found the shift mode with a worst setup slack of +2.382 ns at ss and
-a worst hold slack of +0.120 ns at ff. The own scan shift simulation of the
-final netlist (``make own-checks``) shifts through every chain, and it passed
-on the layout of commit 7cb40d1. No test patterns are delivered with the
-block.
+Sign-off's slack group found the shift mode with a worst setup slack of
++1.708 ns at ss and a worst hold slack of +0.130 ns at ff. The own scan shift
+simulation of the final netlist (``make own-checks``) shifts through every
+chain, and it passed on the layout of commit e4e8755. No test patterns are
+delivered with the block.
 
 Power
 -----
@@ -421,16 +545,18 @@ straps end 10.12 um inside the west and east edges of the block.
 The specification limits the static IR drop to 3% per rail, taking 3 mW for
 each SRAM. The limit covers the whole path from the chip's supply to the
 block's cells, because the chip's drop and the block's drop add. The block's
-share is its own measured drop, which sign-off found to be 0.061% on ``VDD``
-and 0.060% on ``VSS`` (1.09 mV) with the supplies held at the met5 pins. That
-leaves 2.939% on ``VDD`` and 2.940% on ``VSS`` for the chip. The block's
+share is its own measured drop with the supplies held at the met5 pins, which
+the whole sign-off at commit e4e8755 gives. The previous whole sign-off, at
+commit 2310948, found 0.061% on ``VDD`` and 0.060% on ``VSS`` (1.09 mV), which
+left 2.939% on ``VDD`` and 2.940% on ``VSS`` for the chip. The block's
 analysis held every pin shape at the supply over its whole length, so you
 must count in the chip's share the drop along the 3.55 mm straps from the
 points where you feed them.
 
-Sign-off estimated the power at 113.5 mW at tt in the workload run, of which
-65.6 mW is in the nine SRAMs. The IR-drop analysis takes 3 mW for each SRAM,
-as the specification asks, which is less than this estimate.
+Sign-off's power group on the layout of commit e4e8755 estimated the power at
+113.1 mW at tt in the workload run, of which 65.6 mW is in the nine SRAMs.
+The IR-drop analysis takes 3 mW for each SRAM, as the specification asks,
+which is less than this estimate.
 
 Keep-outs
 ---------
@@ -480,25 +606,27 @@ registers and pins named.
      - Value and run
    * - Setup at the pool's read capture register (``u_pool.rd_data``),
        which has half a cycle after the SRAM read
-     - +1.35 ns at ss, flow's final timing of the layout of commit 7cb40d1
+     - +1.97 ns at ss, flow's final timing of the layout of commit e4e8755
    * - Setup at the buffer manager's registers that take link-table and
        descriptor reads (``free_head``, ``stage2_data``,
        ``stage4_link_data``)
-     - +2.03 ns at ss, same run
+     - +2.08 ns at ss, same run
    * - Hold at every register that takes SRAM read data
-     - at least +0.27 ns at ff, same run
+     - at least +0.28 ns at ff, same run
    * - Setup into SRAM address, data, mask and select pins
-     - +2.03 ns at ss (``u_bufmgr.u_desc`` address), same run
+     - +1.98 ns at ss (``u_bufmgr.u_desc`` data), same run
    * - Hold into SRAM pins
-     - +0.41 ns at ff (``u_pool.g_bank[4]`` address), same run
+     - +0.45 ns at ff (``u_pool.g_bank[1]`` address), same run
    * - Power of the SRAMs
-     - 65.6 mW at tt, whole sign-off at commit 2310948
+     - 65.6 mW at tt, sign-off's power group on the layout of commit e4e8755
 
-The worst slacks of the design do not pass through an SRAM. At commit 2310948
-sign-off's worst functional setup was a lane output (+0.200 ns at ss), its
-worst register-to-register setup the pacer's accumulator (+0.761 ns at ss),
-and its worst hold the release of the fabric reset at ``u_ahb.addr_q``
-(+0.104 ns at ff).
+The worst slacks of the design do not pass through an SRAM. In sign-off's
+slack group on the layout of commit e4e8755 the worst functional setup is a
+lane output (``tx_ctl[3]``, +0.201 ns at ss). The worst register-to-register
+setup is the pacer's accumulator (``u_pacer.count_now`` to ``u_pacer.acc``,
++0.714 ns at ss), and the worst hold is the removal check at
+``u_lane.idle_toggle``, whose reset comes from ``u_event_rst.sync``
+(+0.114 ns at ff).
 
 Known limits
 ------------
@@ -508,18 +636,28 @@ These points are open in this release. None of them fails a sign-off check.
 - ``NUM_FLOWS`` is 32, so the 5-bit ``cli_flow`` cannot carry a flow number
   at or above it. The drop of such a cell is never exercised and
   ``DROP_FLOW`` stays 0.
-- An announcement that falls into the slots cut by a period catch-up is lost,
-  and that flow's first container then goes out unannounced. This follows
-  from the design and was not seen in a run.
-- A flow flushed while it is enabled and its cells are arriving can let a
-  word that reaches the pins just after the flush take the new credit. To
-  avoid it, disable a flow before you flush it.
-- No run produced back pressure from the pool, so the credit case that
-  needs it is approximated in the testbench.
-- Seven mutants survive. Each is a change that no port sequence can show, or
-  that needs more than 8,191 slots without ``fr_period``.
-- Sign-off's DRC did not check density, so the chip's density check must
-  cover the block. LVS treated the SRAMs as black boxes.
+- No port sequence of the testbench takes the ingress word FIFO past one
+  word, so ``cli_ready`` never falls while the core is up and the FIFO's
+  shift path is not exercised. The specification gives the reason for the
+  FIFO's depth (section Receiving cells).
+- Six mutants survive, one over all modules and five in control logic. Each
+  is a change that no port sequence can show, or one that needs a FIFO depth
+  that no port sequence reaches (run record Closure at the cause).
+- The buffer manager's one-cycle fill update is checked inside the RTL by
+  ``make bufmgr-checks``, outside sign-off, because sign-off's bench refuses
+  a bind into the design.
+- After a cut period the rate controller keeps the demand of the discarded
+  pass for one pass (specification, section Period catch-up). No run starts a
+  flow before the rate pass of a cut first period after a core reset.
+- In the whole sign-off at commit 2310948, DRC did not check density and LVS
+  treated the SRAMs as black boxes, so the chip's density check must cover
+  the block. The whole sign-off at commit e4e8755 gives the DRC and LVS
+  figures of this layout.
+- The routed design's antenna check runs in OpenROAD, because the router's
+  own check passed nets that sign-off fails.
+- The shift views are checked for their pins and arcs only, the reference
+  registers of the stand-alone SDC are chosen at ss, and the lane arcs of the
+  functional views are about 0.12 ns pessimistic (section Views).
 - The duty cycle of ``tx_fclk`` at the pins was not measured, and the IR drop
   was not analysed with the SRAMs at their estimated power.
 - No constraint mode covers the capture cycle of scan test, with

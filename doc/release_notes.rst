@@ -1,12 +1,14 @@
 Cuxhaven-OSM release 1.0
 ========================
 
-Release 1.0 is the OSU mapper ``osm_top`` at ``NUM_FLOWS`` = 32, one flat
-sky130 block with nine SRAM macros that runs at 83.3 MHz at ss 1.60 V 100 C.
-It holds the RTL frozen at commit 32929e8 and the layout that the flow of
-commit 7cb40d1 builds from it. The whole sign-off run at commit 2310948 ended
-in SIGNOFF PASS in the functional and scan shift modes at ss, tt and ff, with
-an empty pending list (run record Second whole sign-off).
+Release 1.0 is commit e4e8755, the OSU mapper ``osm_top`` at ``NUM_FLOWS`` =
+32, one flat sky130 block with nine SRAM macros that runs at 83.3 MHz at ss
+1.60 V 100 C. It holds the RTL that closes review findings C-1 to C-3 (design
+review, section Closure review) and the layout that the flow builds from it.
+The release is signed off only if both whole runs at commit e4e8755, the
+whole sign-off of ``make signoff`` from a clean clone and the release run
+``signoff run --release``, end in SIGNOFF PASS, with their record in
+``runs/release.rst``.
 
 Contents
 --------
@@ -16,16 +18,22 @@ Part          Contents
 ============= ===============================================================
 RTL           25 SystemVerilog modules in ``rtl/``, one to a file, with the
               SRAMs, clock gates and synchronizers behind wrappers
-Testbench     The self-checking top-level testbench in ``tb/`` with 11 runs,
+Testbench     The self-checking top-level testbench in ``tb/`` with 12 runs,
               the workload run among them, the reference model and the
               Murphi models of the credit protocol and the buffer manager
+Checker       The buffer manager checker in ``tb/``, bound to the buffer
+              manager's pipeline by ``make bufmgr-checks``, with a named
+              check for each model counterexample and the one-cycle fill
+              update
 Constraints   The functional and the scan shift mode in ``constraints/``
 Flow          Synthesis, scan, floorplan, power grid, placement, clock trees,
               routing, antenna repair, fill and GDS, run by ``make``
 Sign-off      The configuration and limits in ``signoff/``, and the own
               checks of ``make own-checks``
-Views         Database, DEF, GDS, LEF, Liberty at ss, tt and ff, netlists,
-              SPEF and stand-alone SDC, built by ``make handoff``
+Views         Routed database, DEF, GDS, LEF, Liberty for each mode at ss, tt
+              and ff, netlists with and without supplies, SPEF for each
+              corner and stand-alone SDC for each mode, built and checked
+              against one another by ``make handoff``
 Documents     The specification, the interface document, the design review,
               the integration notes, the lane table and the run records
 ============= ===============================================================
@@ -34,9 +42,14 @@ Figures
 -------
 
 Timing is on extracted wires at ss 1.60 V 100 C with maximum RC and at ff
-1.95 V -40 C with minimum RC. The sign-off figures are from the whole run at
-commit 2310948. The clock, lane and outline figures are from the own checks of
-the layout of commit 7cb40d1.
+1.95 V -40 C with minimum RC. Slack, size and power come from sign-off's
+groups run with ``--only`` on the layout of commit e4e8755, and the clock,
+lane and outline figures from the own checks of ``make own-checks`` on the
+same layout. Coverage and mutants come from sign-off's bench, coverage and
+mutant groups run with ``--only`` on the same RTL, before the testbench's
+last check (``core_seen``) was added. IR drop comes only from the whole
+sign-off, so the value given is that of the previous whole sign-off at
+commit 2310948.
 
 .. list-table::
    :header-rows: 1
@@ -47,44 +60,52 @@ the layout of commit 7cb40d1.
      - Measured
    * - Setup and hold, both modes, ss, tt and ff
      - at least 0
-     - func +0.200 ns setup (ss), +0.104 ns hold (ff), shift +2.382 ns
-       setup (ss), +0.120 ns hold (ff), TNS 0
+     - func +0.201 ns setup (ss), +0.114 ns hold (ff), shift +1.708 ns
+       setup (ss), +0.130 ns hold (ff), TNS 0
    * - ``core_clk`` tree at ss
      - skew 0.6 ns, insertion 3.5 ns
-     - 0.443 ns, 2.782 ns
+     - 0.288 ns, 2.990 ns
    * - ``lclk`` tree at ss
      - skew 0.5 ns, insertion 3.0 ns
-     - 0.080 ns, 1.373 ns
+     - 0.109 ns, 1.385 ns
    * - ``tx_fclk[3:0]`` against one another
      - within 1.5 ns
-     - 0.034 ns (ss), 0.019 ns (ff)
+     - 0.059 ns (ss), 0.020 ns (ff)
    * - Lane data and control against ``tx_fclk``
      - within +-0.6 ns at ss and ff
-     - -0.183 to -0.097 ns (ss), -0.082 to -0.069 ns (ff)
+     - -0.195 to -0.097 ns (ss), -0.084 to -0.070 ns (ff)
    * - Slot strobe to first lane word
      - at most 4 ``lclk`` cycles
      - 3 cycles, in every testbench run
+   * - Fill update, registered descriptor to write port
+     - one core cycle
+     - checked inside the buffer manager by ``make bufmgr-checks``
    * - Payload in the workload run
      - at least 99.5%
      - 100.0%
    * - Outline and utilization
      - 2:1, 45%
-     - 3,571 x 1,787 um die, 45.04%
+     - 3,571 x 1,787 um die, 45.02%
    * - Size
      - about 37,000 cells
-     - 36,748 standard cells in the routed design
+     - 37,024 standard cells in the routed design, 31,761 cells
+       synthesized (31,743 without buffers and ties)
    * - Static IR drop, 3 mW per SRAM
      - 3% per rail
-     - 0.061% on ``VDD``, 0.060% on ``VSS`` (estimate)
+     - from the whole sign-off at commit e4e8755 (0.061% on ``VDD`` and
+       0.060% on ``VSS`` at commit 2310948, estimate)
    * - Coverage
      - 90% of lines and branches
-     - lines 97.96%, branches 96.63%
+     - lines 97.98%, branches 97.12%
    * - Mutants
      - 85% overall, 70% in control logic
-     - 93.3% overall, 75% in control logic
+     - 29 of 30 (96.7%) overall. In control logic 14 of 20 (70%) before the
+       check of ``core_seen``, and the figure after it from the whole
+       sign-off (15 of 20 expected)
 
-Every figure that passes through an SRAM rests on the SRAMs' typical Liberty
-view and is an estimate.
+The power estimate is 113.1 mW at tt in the workload run, of which 65.6 mW is
+in the nine SRAMs. Every figure that passes through an SRAM rests on the
+SRAMs' typical Liberty view and is an estimate.
 
 Open items
 ----------
@@ -93,12 +114,21 @@ None of these fails a sign-off check.
 
 - At 32 flows the 5-bit ``cli_flow`` cannot carry a flow number at or above
   ``NUM_FLOWS``, so the drop of such a cell is never exercised.
-- An announcement that falls into the slots cut by a period catch-up is lost.
-- A flow flushed while it is enabled can give a late word the new credit. The
-  teardown order of the interface document (disable, then flush) avoids it.
-- No run produced back pressure, so one credit case is approximated.
-- Seven mutants survive, each a change that no port sequence can show.
-- Sign-off's DRC did not check density, and LVS treated the SRAMs as black
-  boxes.
+- No port sequence of the testbench takes the ingress word FIFO past one
+  word, so its shift path is not exercised.
+- Six mutants survive, one over all modules and five in control logic, each
+  a change that no port sequence can show or that needs a FIFO depth no port
+  sequence reaches.
+- The buffer manager checker runs as an own check, because sign-off's bench
+  refuses a bind into the design.
+- After a cut period the rate controller keeps the demand of the discarded
+  pass for one pass.
+- Every path through an SRAM is timed with the typical view only. In the
+  whole sign-off at commit 2310948, DRC did not check density and LVS treated
+  the SRAMs as black boxes.
+- The routed design's antenna check runs in OpenROAD, because the router's
+  own check passed nets that sign-off fails.
+- The shift views are checked for their pins and arcs only, and the lane arcs
+  of the functional views are about 0.12 ns pessimistic.
 
 The integration notes, section Known limits, give these in more detail.
