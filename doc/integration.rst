@@ -10,15 +10,13 @@ and every signal pin is on its south edge, facing the framer, the aggregator
 and the fabric.
 
 The layout of commit e4e8755 is built by the flow from the RTL that closes
-review findings C-1 to C-3 (design review, section Closure review). The block
-is signed off at this commit only if the whole sign-off run and the release
-run of sign-off at commit e4e8755 both end in SIGNOFF PASS. The figures below
-are of the layout of commit e4e8755, and each names the run that made it:
-sign-off's groups run with ``--only`` on that layout, the flow's final timing,
-or the own checks of ``make own-checks``. IR drop, DRC, LVS and the skew at
-the port registers come only from the whole sign-off at commit e4e8755, so
-the figures given for them here are those of the previous whole sign-off at
-commit 2310948 (run record Second whole sign-off).
+review findings C-1 to C-3 (design review, section Closure review). It is
+release 1.0, signed off by the whole sign-off of ``make signoff`` from a clean
+clone and by the release run of sign-off (run record Release 1.0 sign-off).
+The figures below are of that layout, and each names the run that made it:
+the whole sign-off at commit e4e8755, sign-off's groups run with ``--only`` on
+the same layout, the flow's final timing, or the own checks of
+``make own-checks``.
 
 The behaviour at the ports and the registers is given in the interface
 document. A ``CTRL`` write with flush gets ERROR while the flow is enabled or
@@ -276,9 +274,8 @@ own clock tree check and the ``tx_fclk`` spread from the own lane table
 (``make own-checks``), both of the layout of commit e4e8755. At ff the
 ``core_clk`` tree has a skew of 0.102 ns and an insertion delay of 1.088 ns.
 The ``core_clk`` figures include the SRAM clock pins. Sign-off limits the skew
-at the ``core_clk`` port registers to 0.5 ns. That check runs only in the
-whole sign-off at commit e4e8755, and it found 0.164 ns at ss in the previous
-whole sign-off at commit 2310948.
+at the ``core_clk`` port registers to 0.5 ns, and the whole sign-off at
+commit e4e8755 found 0.111 ns at ss.
 
 The 32 word registers of the FIFO between the core and the lanes each have an
 integrated clock gate (``sky130_fd_sc_hd__sdlclkp``) on ``core_clk``, and
@@ -545,10 +542,10 @@ straps end 10.12 um inside the west and east edges of the block.
 The specification limits the static IR drop to 3% per rail, taking 3 mW for
 each SRAM. The limit covers the whole path from the chip's supply to the
 block's cells, because the chip's drop and the block's drop add. The block's
-share is its own measured drop with the supplies held at the met5 pins, which
-the whole sign-off at commit e4e8755 gives. The previous whole sign-off, at
-commit 2310948, found 0.061% on ``VDD`` and 0.060% on ``VSS`` (1.09 mV), which
-left 2.939% on ``VDD`` and 2.940% on ``VSS`` for the chip. The block's
+share is its own measured drop with the supplies held at the met5 pins. The
+whole sign-off at commit e4e8755 found 0.061% on ``VDD`` and 0.060% on
+``VSS`` (1.09 mV), which leaves 2.939% on ``VDD`` and 2.940% on ``VSS`` for
+the chip. The block's
 analysis held every pin shape at the supply over its whole length, so you
 must count in the chip's share the drop along the 3.55 mm straps from the
 points where you feed them.
@@ -649,10 +646,9 @@ These points are open in this release. None of them fails a sign-off check.
 - After a cut period the rate controller keeps the demand of the discarded
   pass for one pass (specification, section Period catch-up). No run starts a
   flow before the rate pass of a cut first period after a core reset.
-- In the whole sign-off at commit 2310948, DRC did not check density and LVS
-  treated the SRAMs as black boxes, so the chip's density check must cover
-  the block. The whole sign-off at commit e4e8755 gives the DRC and LVS
-  figures of this layout.
+- The whole sign-off at commit e4e8755 found no DRC violation of 236 rules
+  and a clean LVS, but its DRC did not check density and its LVS treated the
+  SRAMs as black boxes, so the chip's density check must cover the block.
 - The routed design's antenna check runs in OpenROAD, because the router's
   own check passed nets that sign-off fails.
 - The shift views are checked for their pins and arcs only, the reference

@@ -5,10 +5,10 @@ Release 1.0 is commit e4e8755, the OSU mapper ``osm_top`` at ``NUM_FLOWS`` =
 32, one flat sky130 block with nine SRAM macros that runs at 83.3 MHz at ss
 1.60 V 100 C. It holds the RTL that closes review findings C-1 to C-3 (design
 review, section Closure review) and the layout that the flow builds from it.
-The release is signed off only if both whole runs at commit e4e8755, the
-whole sign-off of ``make signoff`` from a clean clone and the release run
-``signoff run --release``, end in SIGNOFF PASS, with their record in
-``runs/release.rst``.
+The release is signed off: at commit e4e8755 the whole sign-off of
+``make signoff`` from a clean clone and the release run
+``signoff run --release`` both ended in SIGNOFF PASS, with nothing open (run
+record Release 1.0 sign-off).
 
 Contents
 --------
@@ -42,14 +42,9 @@ Figures
 -------
 
 Timing is on extracted wires at ss 1.60 V 100 C with maximum RC and at ff
-1.95 V -40 C with minimum RC. Slack, size and power come from sign-off's
-groups run with ``--only`` on the layout of commit e4e8755, and the clock,
-lane and outline figures from the own checks of ``make own-checks`` on the
-same layout. Coverage and mutants come from sign-off's bench, coverage and
-mutant groups run with ``--only`` on the same RTL, before the testbench's
-last check (``core_seen``) was added. IR drop comes only from the whole
-sign-off, so the value given is that of the previous whole sign-off at
-commit 2310948.
+1.95 V -40 C with minimum RC. Every figure comes from the whole sign-off of
+``make signoff`` at commit e4e8755 and the own checks of the same run (run
+record Release 1.0 sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -92,16 +87,13 @@ commit 2310948.
        synthesized (31,743 without buffers and ties)
    * - Static IR drop, 3 mW per SRAM
      - 3% per rail
-     - from the whole sign-off at commit e4e8755 (0.061% on ``VDD`` and
-       0.060% on ``VSS`` at commit 2310948, estimate)
+     - 0.061% on ``VDD`` and 0.060% on ``VSS`` (1.09 mV, estimate)
    * - Coverage
      - 90% of lines and branches
      - lines 97.98%, branches 97.12%
    * - Mutants
      - 85% overall, 70% in control logic
-     - 29 of 30 (96.7%) overall. In control logic 14 of 20 (70%) before the
-       check of ``core_seen``, and the figure after it from the whole
-       sign-off (15 of 20 expected)
+     - 29 of 30 (96.7%) overall, 15 of 20 (75%) in control logic
 
 The power estimate is 113.1 mW at tt in the workload run, of which 65.6 mW is
 in the nine SRAMs. Every figure that passes through an SRAM rests on the
@@ -123,9 +115,8 @@ None of these fails a sign-off check.
   refuses a bind into the design.
 - After a cut period the rate controller keeps the demand of the discarded
   pass for one pass.
-- Every path through an SRAM is timed with the typical view only. In the
-  whole sign-off at commit 2310948, DRC did not check density and LVS treated
-  the SRAMs as black boxes.
+- Every path through an SRAM is timed with the typical view only. Sign-off's
+  DRC did not check density, and its LVS treated the SRAMs as black boxes.
 - The routed design's antenna check runs in OpenROAD, because the router's
   own check passed nets that sign-off fails.
 - The shift views are checked for their pins and arcs only, and the lane arcs

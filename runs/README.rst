@@ -92,6 +92,15 @@ in the records.
      - 0 (DRC and LVS of the drawn pins on the earlier layout)
      - 45.02% utilization
      - f02598e
+   * - release
+     - whole sign-off, clean clone, and release run
+     - +0.46 (flow), +0.20 (sign-off)
+     - 0.00
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 45.02% utilization
+     - e4e8755, SIGNOFF PASS in both runs
 
 Records:
 
@@ -114,6 +123,8 @@ Records:
   low, credit case 2, the run without ``fr_period`` and the mutant survivors.
 - ``closure.rst``: the closure review C-1 to C-6, with the before-and-after
   table.
+- ``release.rst``: the two whole runs of release 1.0 at commit e4e8755 and
+  the rebuild of its database from a clean clone.
 - ``signoff.csv``: the main figures, written by sign-off's ``--record`` (with
   ``--only`` it renews those groups' figures) and compared by its record
   check.

@@ -90,13 +90,13 @@ client bus and the last survivors:
 Figure                                       Before         After
 ============================================ ============== ==============
 ``[[retimed]]`` entries                      1              0
-rtl check, registers differing               83 of 7,578    0 of 7,657
+rtl check, registers differing               83 of 7,578    0 of 7,658
 rtl check, macro inputs differing            12 of 481      0 of 481
 Announcement lost in a cut period            yes            no
 Flush of an enabled flow                     OKAY           ERROR
 Testbench runs                               11             12
 Mutants caught, all modules                  28 of 30       29 of 30
-Mutants caught, control                      15 of 20       15 of 20 (a)
+Mutants caught, control                      15 of 20       15 of 20
 Buffer manager cover counts                  none           12, each
                                                             required where
                                                             it is hit
@@ -110,12 +110,10 @@ Lane window at ss                            -0.183..-0.097 -0.195..-0.097
 Power at tt, workload                        113.5 mW       113.1 mW
 ============================================ ============== ==============
 
-(a) 14 of 20 on the new draw before the ``core_seen`` check; the count after
-it is the whole sign-off's.
-
-The before column is the whole sign-off at commit 2310948; the after column
-is the layout that the flow builds from the closure RTL, with sign-off's
-groups run on it with ``--only``.
+The before column is the whole sign-off at commit 2310948, the after column
+the whole sign-off of ``make signoff`` at commit e4e8755 (run record Release
+1.0 sign-off) and the own checks of the same run. On the new draw the control
+score was 14 of 20 before the ``core_seen`` check and 15 of 20 after it.
 
 What was not checked
 --------------------
