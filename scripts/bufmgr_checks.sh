@@ -55,9 +55,9 @@ for engine in $engines; do
     case $engine in
     verilator)
         echo "bufmgr-checks: building with Verilator, log in $out/verilator/build.log"
-        if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        if ! verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                 -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-                --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+                --output-groups 8 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
                 -Itb/models -Itb -Irtl --top-module osm_tb --Mdir "$out/verilator/obj" -o bench \
                 $(cat "$out/files.txt") > "$out/verilator/build.log" 2>&1; then
             tail -20 "$out/verilator/build.log"
