@@ -35,9 +35,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Derate the SRAMs by 10%, because their Liberty is typical only
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+# The SRAMs have a typical view only. Their delays and their setup and hold checks are derated by
+# the standard cells' delay ratios at the sign-off corners (specification, SRAM timing at the
+# sign-off corners): late by the largest slow-over-typical ratio, early by the smallest
+# fast-over-typical ratio, both in constraints/sram_derates.txt, one pair for every corner
+set_timing_derate -early 0.51 -cell_delay [get_lib_cells */sky130_sram_*]
+set_timing_derate -late 2.49 -cell_delay [get_lib_cells */sky130_sram_*]
+set_timing_derate -early 0.51 -cell_check [get_lib_cells */sky130_sram_*]
+set_timing_derate -late 2.49 -cell_check [get_lib_cells */sky130_sram_*]
 
 source /opt/signoff/sdc.tcl
 
