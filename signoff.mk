@@ -12,9 +12,9 @@ FINAL_NETLIST = $(FLOW_BUILD)/10_fill.v
 SCAN_CHAINS = $(FLOW_BUILD)/scan_chains.txt
 PYTHON_EXE ?= python3
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-OWN_CHECKS = lane-table clock-tree utilization netlist-reset scan-shift npc-pairs bufmgr-checks
+OWN_CHECKS = lane-table clock-tree utilization netlist-reset scan-shift npc-pairs bufmgr-checks sram-derates
 
-.PHONY: own-checks own-checks-selftest signoff lane-table-doc $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-selftest signoff lane-table-doc sram-paths sram-derates-report $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
 # Run each target of $(1) in turn, count the results and fail if any failed
 define run_each
@@ -40,6 +40,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/osm_top.toml -j 8 --out build/signoff/full || status=1; \
 	$(OWN_MAKE) own-checks || status=1; \
+	$(OWN_MAKE) sram-paths || status=1; \
 	exit $$status
 
 # Lane spread at the pins, at ss and at ff
@@ -191,3 +192,36 @@ bufmgr-checks-selftest:
 	@grep -m 1 "bufmgr_case2_link_bypass_stage2\]" $(OWN_BUILD)/bufmgr_case/sim/pacer_spread.log || \
 	    { echo "bufmgr-checks: the run failed without the case 2 check"; exit 1; }
 	@echo "bufmgr-checks: the missing link bypass was caught"
+
+# SRAM derates in both modes against the kit's standard-cell ratios
+sram-derates:
+	python3 scripts/sram_derates.py --check constraints/osm_top.func.sdc constraints/osm_top.shift.sdc
+
+sram-derates-selftest:
+	@mkdir -p $(OWN_BUILD)
+	@echo "sram-derates: tests/cases/sram_derate_low.sdc must fail"
+	@if python3 scripts/sram_derates.py --check tests/cases/sram_derate_low.sdc > $(OWN_BUILD)/sram_derates_case.log 2>&1; then \
+	    cat $(OWN_BUILD)/sram_derates_case.log; echo "sram-derates: the low derate was not caught"; exit 1; \
+	fi
+	@grep -E "late -cell_delay 1.1 is not beyond" $(OWN_BUILD)/sram_derates_case.log || { echo "sram-derates: the run failed without the miss"; exit 1; }
+	@echo "sram-derates: the low derate was caught"
+
+# Regenerate the derate report from the installed kit
+sram-derates-report:
+	python3 scripts/sram_derates.py constraints/sram_derates.txt
+
+# SRAM path slacks and access budget on the final layout, with the sign-off extraction
+SRAM_SPEF_DIR ?= build/signoff/full/parasitics
+
+sram-paths:
+	@mkdir -p $(OWN_BUILD)
+	@status=0; \
+	for corner in ss ff; do \
+	    rc=$$( [ $$corner = ss ] && echo ss_100C_1v60 || echo ff_n40C_1v95 ); \
+	    SRAM_CORNER=$$corner SRAM_ODB=$(FLOW_BUILD)/10_fill.odb SRAM_SPEF=$(SRAM_SPEF_DIR)/$$rc.spef \
+	        SRAM_REPORT=$(OWN_BUILD)/sram_paths_$$corner.rpt FLOW_BUILD=$(FLOW_BUILD) \
+	        $(PNR_RUN) flow/sram_paths.tcl > $(OWN_BUILD)/sram_paths_$$corner.log 2>&1 || status=1; \
+	    if [ -f $(OWN_BUILD)/sram_paths_$$corner.rpt ]; then cat $(OWN_BUILD)/sram_paths_$$corner.rpt; \
+	    else tail -5 $(OWN_BUILD)/sram_paths_$$corner.log; status=1; fi; \
+	done; \
+	exit $$status

@@ -35,7 +35,7 @@ define stage
 endef
 
 .PHONY: views synth floorplan scan_swap global_place scan_stitch detail_place timing flow flow-ci equiv-ci \
-    early-ci floorplan-check-ci clock_tree clock_repair global_route detail_route antenna_check antenna_eco \
+    early-ci floorplan-check-ci clock_tree clock_repair global_route decap detail_route antenna_check antenna_eco \
     fill antenna_final final_timing gds picture layout
 
 MACRO_VIEW_FILES = $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(VIEWS)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef \
@@ -88,8 +88,12 @@ global_route: clock_repair
 	$(call stage,global_route,$(SETUP) flow/global_route.tcl $(TIMED_TCL) $(FUNC_SDC) $(MACRO_VIEW_FILES) $(FLOW_BUILD)/7_clock_repair.odb,$(FLOW_BUILD)/8_global_route.def $(FLOW_BUILD)/8_global_route.guide,$(PNR_RUN) flow/global_route.tcl)
 	@cat $(FLOW_BUILD)/reports/global_route.slack.rpt
 
-detail_route: global_route
-	$(call stage,detail_route,$(SETUP) flow/detail_route.tcl $(CLOCK_TCL) $(FUNC_SDC) $(FLOW_BUILD)/8_global_route.odb $(FLOW_BUILD)/8_global_route.guide,$(FLOW_BUILD)/9_detail_route.def,$(PNR_RUN) flow/detail_route.tcl)
+decap: global_route
+	$(call stage,decap,$(SETUP) flow/decap.tcl $(FLOW_BUILD)/8_global_route.odb,$(FLOW_BUILD)/8_decap.odb $(FLOW_BUILD)/reports/decap.rpt,$(PNR_RUN) flow/decap.tcl)
+	@cat $(FLOW_BUILD)/reports/decap.rpt
+
+detail_route: decap
+	$(call stage,detail_route,$(SETUP) flow/detail_route.tcl $(CLOCK_TCL) $(FUNC_SDC) $(FLOW_BUILD)/8_decap.odb $(FLOW_BUILD)/8_global_route.guide,$(FLOW_BUILD)/9_detail_route.def,$(PNR_RUN) flow/detail_route.tcl)
 
 # Antenna repair against the sign-off antenna check, which reads long met4 wires into small gates
 # harder than the router's own check: find the pins on the routed DEF, buffer them, check again

@@ -1,7 +1,7 @@
 # Detailed routing
 
 source flow/setup.tcl
-read_db $build/8_global_route.odb
+read_db $build/8_decap.odb
 source $wire_values
 source flow/clock_checks.tcl
 read_tree_constraints

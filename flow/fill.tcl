@@ -4,8 +4,8 @@ source flow/setup.tcl
 read_db $build/9_antenna_eco.odb
 source $wire_values
 
-# Fill every gap in the rows with plain filler. No decap cells here: added after routing they can
-# break spacing to the wires.
+# Fill the remaining gaps with plain filler. The decap cells went in before detailed routing,
+# because added after it they can break spacing to the wires.
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement
