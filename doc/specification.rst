@@ -83,9 +83,39 @@ The macros register address and data at the rising edge and give read data
 after the falling edge, so each read has half a cycle of macro time and half a
 cycle for the wires, the read mux and the capture register. A read on port 1
 of the address that port 0 writes in the same cycle gives undefined data, so
-the logic never uses such a read. The kit's Liberty for the macros is typical
-only, so timing at the slow and fast corners rests on a 10% derate and is an
-estimate.
+the logic never uses such a read.
+
+SRAM timing at the sign-off corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's Liberty for the macros is typical only (tt, 1.80 V, 25 C). Their
+periphery (decoders, word-line drivers, sense-amplifier latches and output
+flops) is built of the same devices as the standard cells, so the standard
+cells' delay ratios between corners stand in for the macros' own.
+
+``scripts/sram_derates.py`` reads ``sky130_fd_sc_hd`` at the three corners and
+takes 23 cells like that periphery: inverters and buffers of drive 1 to 8, a
+clock buffer and a clock inverter, NAND, NOR, AND, OR and MUX gates, three
+flip-flops and a latch. Each delay arc is taken at the middle three loads of
+its typical table, with the input transition that a chain of like stages
+settles to at that corner, because the periphery's internal slews slow down
+with its gates. Over the 234 points, the delay at ss 1.60 V 100 C is 1.58 to
+2.49 times that at tt (median 1.97), and the delay at ff 1.95 V -40 C is 0.51
+to 0.74 times (median 0.64). Its output, ``constraints/sram_derates.txt``, is
+generated and lists every cell.
+
+Both modes' constraints derate the macros' delays and their setup and hold
+checks by the extremes, 2.49 late and 0.51 early, at every corner. One pair
+serves every corner because the flow's repair sessions time both corners under
+one constraint file, and the pair is conservative at each. The check
+``make sram-derates`` fails if either mode's constraints fall short of the
+kit's ratios.
+
+The kit's other OpenRAM macro, ``sram_1rw1r_32_256_8``, has slow and fast
+views, but both are at 1.8 V and 25 C and equal its typical view with the
+delays scaled by exactly 1.10 and 0.90 and the checks either unchanged or
+scaled alike. They say nothing about the sign-off corners, so they are not
+used.
 
 Clocks, resets and modes
 ------------------------
@@ -1537,7 +1567,8 @@ Floorplan
 
 The outline is 2:1 with its long side on the south edge, where the framer,
 the aggregator and the fabric sit. Utilization is standard-cell area without
-taps, fill and decap, plus macro area, over the core area. The nine macros
+taps, fill and decap, plus macro area, over the core area. The spare cells and
+their tie cells count as standard cells. The nine macros
 take 2.398 mm2. At 32 flows the placed logic takes 0.423 mm2, so a core of
 6.307 mm2 (3,551 by 1,776 um, in a die of 3,571 by 1,787 um) gives 44.7%, against the target of 45%.
 
@@ -1571,6 +1602,25 @@ Signals use met1 to met4. The power grid has met1 rails, met4 straps and met5
 straps, because met5 carries the chip's power. Each macro's met4 ring is
 reached from the met5 straps. Static IR drop must stay within 3% per rail
 with 3 mW for each SRAM.
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The logic draws about 47 mW at tt, which at 1.80 V and 83.3 MHz is a switched
+capacitance of about 176 pF a cycle. The block holds at least ten times that,
+1.76 nF, in the kit's decap cells (``sky130_fd_sc_hd__decap_3`` to ``_12``).
+A ``decap_12`` has 6.7 um2 of thin-oxide gate, about 56 fF at 8.3 fF/um2, and
+the narrower cells have less in proportion.
+
+The decap cells are placed after global routing and its repair and before
+detailed routing, so the router routes round them and no wire has to move
+for them. They go into alternate rows of the logic band, where the logic
+draws its current. In those rows a gap under 24 sites stays free, and a longer
+gap keeps 8 sites free at each end, next to the logic. The other rows and the
+ends of every gap keep room for post-route repair buffers, antenna diodes and
+the spare cells. The macro rows, the channel and the north corridor hold no
+decap, because no logic stands there. The flow stops if the decap falls under
+1.76 nF.
 
 Scan
 ----

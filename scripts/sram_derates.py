@@ -167,6 +167,47 @@ def derate_pair(found):
     return late, early
 
 
+def other_macro_views():
+    """Header and table ratios of the kit's other OpenRAM macro's slow and fast views against its
+    typical view, to show what they carry."""
+    folder = os.path.join(os.environ.get("PDK_ROOT", ""), "sky130A", "libs.ref", "sky130_sram_macros", "lib")
+    kinds = "cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint"
+
+    def read(name):
+        try:
+            text = open(os.path.join(folder, name)).read()
+        except OSError as error:
+            fail(f"can't read {name}: {error}")
+        header = {}
+        for key in ("nom_voltage", "nom_temperature"):
+            found = re.search(key + r"\s*:\s*([^;]+);", text)
+            if not found:
+                fail(f"{name}: no {key}")
+            header[key] = found.group(1).strip()
+        tables = re.findall(r"(" + kinds + r")\s*\(\w*\)\s*\{[^}]*?values\(([^)]*)\)", text, re.S)
+        if not tables:
+            fail(f"{name}: no tables read")
+        return header, [(kind, numbers(values)) for kind, values in tables]
+
+    lines = []
+    _, typical = read("sram_1rw1r_32_256_8_sky130_TT_1p8V_25C.lib")
+    for corner in ("SS", "FF"):
+        header, other = read(f"sram_1rw1r_32_256_8_sky130_{corner}_1p8V_25C.lib")
+        if len(other) != len(typical):
+            fail(f"{corner} view of sram_1rw1r_32_256_8 has {len(other)} tables, typical {len(typical)}")
+        found = {}
+        for (kind, base), (other_kind, values) in zip(typical, other):
+            if kind != other_kind or len(base) != len(values):
+                fail(f"{corner} view of sram_1rw1r_32_256_8: tables out of step")
+            for x, y in zip(base, values):
+                if x != 0:
+                    found.setdefault(kind, set()).add(round(y / x, 2))
+        parts = ", ".join(f"{kind} {'/'.join(f'{r:.2f}' for r in sorted(ratios))}" for kind, ratios in found.items())
+        lines.append(f"sram_1rw1r_32_256_8 {corner} view at {header['nom_voltage']} V {header['nom_temperature']} C,"
+                     f" ratios to its TT view: {parts}")
+    return lines
+
+
 def write_report(path):
     found, per_cell = ratios()
     late, early = derate_pair(found)
@@ -191,10 +232,11 @@ def write_report(path):
         f"late derate (largest slow ratio, rounded up): {late:.2f}",
         f"early derate (smallest fast ratio, rounded down): {early:.2f}",
         "",
-    ]
+        "# The kit's other OpenRAM macro has slow and fast views, read here and not used:",
+    ] + other_macro_views() + [""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
-    print("\n".join(lines[-4:-1]))
+    print("\n".join(lines[-8:-1]))
 
 
 def check_sdc(paths):

@@ -5,8 +5,9 @@ import argparse
 import re
 import sys
 
-# Cells that hold no logic of the design
-EXCLUDED = re.compile(r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap)_\d+$")
+# Cells that hold no logic of the design: taps and fill, and decap, counted apart
+EXCLUDED = re.compile(r"sky130_fd_sc_hd__(tapvpwrvgnd|fill)_\d+$")
+DECAP = re.compile(r"sky130_fd_sc_hd__decap_\d+$")
 
 
 def fail(message):
@@ -69,7 +70,8 @@ def read_def(path):
             elif in_components and words[0] == "-":
                 if len(words) < 3:
                     fail(f"unparsed component in {path}: {line.strip()}")
-                masters[words[2]] = masters.get(words[2], 0) + 1
+                key = (words[2], words[1].startswith("spare_"))
+                masters[key] = masters.get(key, 0) + 1
     if units is None:
         fail(f"no UNITS DISTANCE MICRONS in {path}")
     if not rows:
@@ -112,22 +114,26 @@ def main():
     core_area = core_width * core_height
 
     # Sum the areas by kind
-    missing = sorted(master for master in masters if master not in macros)
+    missing = sorted({master for master, _ in masters if master not in macros})
     if missing:
         fail(f"{len(missing)} masters have no LEF size: {' '.join(missing[:5])}")
-    areas = {"standard cells": 0.0, "macros": 0.0, "taps, fill and decap": 0.0}
+    areas = {"standard cells": 0.0, "spare cells": 0.0, "macros": 0.0, "taps and fill": 0.0, "decap": 0.0}
     counts = dict.fromkeys(areas, 0)
-    for master, count in masters.items():
+    for (master, spare), count in masters.items():
         width, height = macros[master]
         if EXCLUDED.match(master):
-            kind = "taps, fill and decap"
+            kind = "taps and fill"
+        elif DECAP.match(master):
+            kind = "decap"
+        elif spare:
+            kind = "spare cells"
         elif master.startswith("sky130_fd_sc_hd__"):
             kind = "standard cells"
         else:
             kind = "macros"
         areas[kind] += width * height * count
         counts[kind] += count
-    used = areas["standard cells"] + areas["macros"]
+    used = areas["standard cells"] + areas["spare cells"] + areas["macros"]
     utilization = 100.0 * used / core_area
 
     # Report and judge
@@ -138,6 +144,7 @@ def main():
     for kind in areas:
         lines.append(f"{kind:<24} {counts[kind]:8d} {areas[kind]:14.1f}")
     lines.append(f"{'core':<24} {'':>8} {core_area:14.1f}  ({core_width:.2f} by {core_height:.2f} um)")
+    lines.append("used area: standard cells, spare cells with their tie cells, and macros; taps, fill and decap excluded")
     verdict = "pass" if options.low <= utilization <= options.high else "FAIL"
     lines.append(f"utilization {utilization:.2f}% (target {options.target:.0f}%, accepted "
                  f"{options.low:.0f} to {options.high:.0f}%): {verdict}")
