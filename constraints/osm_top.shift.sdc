@@ -35,13 +35,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have a typical view only. Their delays and their setup and hold checks are derated by
-# the standard cells' delay ratios at the sign-off corners (specification, SRAM timing at the
-# sign-off corners): late by the largest slow-over-typical ratio, early by the smallest
-# fast-over-typical ratio, both in constraints/sram_derates.txt, one pair for every corner
+# The SRAMs have a typical view only. Their delays are derated by the standard cells' delay ratios
+# at the sign-off corners, late by the largest slow-over-typical ratio and early by the smallest
+# fast-over-typical ratio (constraints/sram_derates.txt), one pair for every corner. Their setup
+# checks take the late ratio. Their hold checks keep the view's values: the view's hold times are
+# negative, so a factor above 1 would loosen them, and sign-off refuses one below 1 on a check.
 set_timing_derate -early 0.51 -cell_delay [get_lib_cells */sky130_sram_*]
 set_timing_derate -late 2.49 -cell_delay [get_lib_cells */sky130_sram_*]
-set_timing_derate -early 0.51 -cell_check [get_lib_cells */sky130_sram_*]
+set_timing_derate -early 1.00 -cell_check [get_lib_cells */sky130_sram_*]
 set_timing_derate -late 2.49 -cell_check [get_lib_cells */sky130_sram_*]
 
 source /opt/signoff/sdc.tcl

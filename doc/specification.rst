@@ -104,12 +104,16 @@ with its gates. Over the 234 points, the delay at ss 1.60 V 100 C is 1.58 to
 to 0.74 times (median 0.64). Its output, ``constraints/sram_derates.txt``, is
 generated and lists every cell.
 
-Both modes' constraints derate the macros' delays and their setup and hold
-checks by the extremes, 2.49 late and 0.51 early, at every corner. One pair
+Both modes' constraints derate the macros' delays by the extremes, 2.49 late
+and 0.51 early, and their setup checks by 2.49, at every corner. One pair
 serves every corner because the flow's repair sessions time both corners under
-one constraint file, and the pair is conservative at each. The check
-``make sram-derates`` fails if either mode's constraints fall short of the
-kit's ratios.
+one constraint file, and the pair is conservative at each. The hold checks keep
+the view's values (a factor of 1.0). The view's hold times are negative
+(-0.056 ns), so a factor above 1 would loosen them, and sign-off refuses a
+factor below 1 on a check. Scaled by the fast ratio they would be 0.027 ns
+tighter, well inside the hold slack into every macro pin (see the integration
+notes, SRAM access budget). The check ``make sram-derates`` fails if either
+mode's constraints fall short of the kit's ratios.
 
 The kit's other OpenRAM macro, ``sram_1rw1r_32_256_8``, has slow and fast
 views, but both are at 1.8 V and 25 C and equal its typical view with the

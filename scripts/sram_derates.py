@@ -11,9 +11,10 @@ each typical table) with the input transition that a chain of like stages has at
 writes the ratios at equal load.
 
   sram_derates.py OUT.txt            write the report (constraints/sram_derates.txt is generated so)
-  sram_derates.py --check SDC...     fail unless each SDC derates the SRAM cells' delays and checks
-                                     late by at least the largest slow ratio and early by at most
-                                     the smallest fast ratio
+  sram_derates.py --check SDC...     fail unless each SDC derates the SRAM cells' delays late by at
+                                     least the largest slow ratio and early by at most the smallest
+                                     fast ratio, their setup checks late by at least the slow ratio,
+                                     and keeps their hold checks at 1.0
 """
 
 import math
@@ -265,8 +266,14 @@ def check_sdc(paths):
             for kind in ("-cell_delay", "-cell_check"):
                 value = seen.get((side, kind))
                 bound = late if side == "late" else early
+                if side == "early" and kind == "-cell_check":
+                    bound = 1.0
                 if value is None:
                     print(f"sram_derates: {path}: no {side} {kind} derate on the SRAM cells")
+                    status = 1
+                elif side == "early" and kind == "-cell_check" and value != bound:
+                    print(f"sram_derates: {path}: early -cell_check {value} is not 1.0, which keeps the"
+                          " view's negative hold times")
                     status = 1
                 elif (side == "late" and value < bound) or (side == "early" and value > bound):
                     print(f"sram_derates: {path}: {side} {kind} {value} is not beyond the kit's ratio {bound}")
