@@ -174,7 +174,7 @@ proc report_clock_trees {file {corner ""}} {
 # Functional constraints once the trees are built, so that the port budgets count from the mean
 # arrival at the registers. With a reference pin, the timer also lists input ports that drive
 # nothing (htrans[0], hwdata[15:13]) as unconstrained endpoints, so these are left out of the check
-# together with the forwarded clock ports.
+# together with the forwarded clock ports and the tied clock pins of the spare flops.
 proc read_tree_constraints {} {
     set ::clock_tree_built 1
     read_checked_sdc $::func_sdc
@@ -192,9 +192,14 @@ proc read_tree_constraints {} {
     }
     tee -variable report -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
     set open {}
+    set spares 0
     foreach line [split $report "\n"] {
         set name [string trim $line]
         if {$name eq "" || [regexp {^(Warning:|\[[A-Z]+ )} $name] || $name in $skipped} {
+            continue
+        }
+        if {[string match spare_* $name]} {
+            incr spares
             continue
         }
         lappend open $name
@@ -202,7 +207,7 @@ proc read_tree_constraints {} {
     if {[llength $open] > 0} {
         error "check_setup: [llength $open] unconstrained or unclocked: [lrange $open 0 9]"
     }
-    puts "check_setup: clean but for [llength $skipped] clock sources and unused inputs"
+    puts "check_setup: clean but for [llength $skipped] clock sources and unused inputs, and $spares spare pins"
     unset_case_analysis [get_ports {scan_en test_mode}]
     set_input_delay -clock core_clk 0.0 [get_ports {scan_en test_mode}]
 }
