@@ -34,7 +34,7 @@ define stage
 	fi
 endef
 
-.PHONY: views synth floorplan scan_swap global_place scan_stitch detail_place timing flow flow-ci equiv-ci \
+.PHONY: views synth floorplan scan_swap global_place scan_stitch spares detail_place timing flow flow-ci equiv-ci \
     early-ci floorplan-check-ci clock_tree clock_repair global_route detail_route antenna_check antenna_eco \
     fill antenna_final final_timing gds picture layout
 
@@ -60,8 +60,13 @@ global_place: scan_swap
 scan_stitch: global_place
 	$(call stage,scan_stitch,$(SETUP) flow/scan_stitch.tcl $(FLOW_BUILD)/3_global_place.odb,$(FLOW_BUILD)/4_scan_stitch.odb $(FLOW_BUILD)/4_scan_stitch.v,$(PNR_RUN) flow/scan_stitch.tcl)
 
-detail_place: scan_stitch
-	$(call stage,detail_place,$(SETUP) flow/detail_place.tcl $(FUNC_SDC) $(FLOW_BUILD)/4_scan_stitch.odb,$(FLOW_BUILD)/5_detail_place.def,$(PNR_RUN) flow/detail_place.tcl)
+spares: scan_stitch
+	$(call stage,spares,$(SETUP) flow/spares.tcl $(FLOW_BUILD)/4_scan_stitch.odb,$(FLOW_BUILD)/4_spares.odb $(FLOW_BUILD)/spare_cells.txt,$(PNR_RUN) flow/spares.tcl)
+	@grep -E "^spares: [0-9]+ " $(LOGS)/spares.log
+
+detail_place: spares
+	$(call stage,detail_place,$(SETUP) flow/detail_place.tcl $(FUNC_SDC) $(FLOW_BUILD)/4_spares.odb $(FLOW_BUILD)/spare_cells.txt,$(FLOW_BUILD)/5_detail_place.def,$(PNR_RUN) flow/detail_place.tcl)
+	@grep -E "^spares: " $(LOGS)/detail_place.log
 
 timing: detail_place
 	$(call stage,timing,$(SETUP) flow/timing_report.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_detail_place.odb,$(FLOW_BUILD)/reports/clocks.rpt,$(PNR_RUN) flow/timing_report.tcl)

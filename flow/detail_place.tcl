@@ -1,7 +1,7 @@
 # Port buffers, design repair and detailed placement
 
 source flow/setup.tcl
-read_db $build/4_scan_stitch.odb
+read_db $build/4_spares.odb
 source $wire_values
 read_flow_constraints
 
@@ -29,6 +29,48 @@ foreach inst [$block getInsts] {
 if {$open > 0} {
     error "supply: $open supply pins not connected"
 }
+
+# Check that every spare kept its master, its place, its tie and its open outputs after repair
+set listing [open $build/spare_cells.txt]
+set kept {}
+set lost {}
+foreach line [split [string trim [read $listing]] "\n"] {
+    lassign $line cluster clock name master_name net_name
+    set inst [$block findInst $name]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL" || [[$inst getMaster] getName] ne $master_name || ![$inst isPlaced]} {
+        lappend lost $name
+        continue
+    }
+    set tied 1
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "LO"} {
+            set expected $net
+        } else {
+            set expected NULL
+        }
+        if {[$iterm getNet] ne $expected} {
+            set tied 0
+        }
+    }
+    if {!$tied} {
+        lappend lost $name
+        continue
+    }
+    regexp {_([a-z0-9]+)(_[0-9]+)?$} $name -> kind
+    dict incr kept $kind
+}
+close $listing
+dict for {kind count} $kept {
+    puts "spares: $count $kind kept"
+}
+if {[llength $lost] > 0 || [dict size $kept] == 0} {
+    error "spares: [llength $lost] spare cells lost, changed or rewired: [lrange $lost 0 9]"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
