@@ -133,7 +133,7 @@ layout: final_timing gds picture unit_picture antenna_final
 
 # For CI: the flow through placement, which stops on an untimed endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply; then equivalence of its netlist, the early
-# sign-off of its layout, and the floorplan check on it and on a floorplan that must fail
+# sign-off of its layout, and the floorplan check on it and on floorplans that must fail
 flow-ci: detail_place
 
 equiv-ci: detail_place
@@ -148,4 +148,11 @@ floorplan-check-ci: detail_place
 	    echo "check_floorplan: tests/cases/floorplan_bad.def was not rejected"; exit 1; \
 	else \
 	    echo "check_floorplan: tests/cases/floorplan_bad.def rejected, as it must be"; \
+	fi
+	@python3 scripts/check_floorplan.py tests/cases/floorplan_spare_bad.def > $(LOGS)/floorplan_spare_bad.log 2>&1; \
+	if ! grep -q "^FAIL  2 flops without scan (u_pacer.spare_dfrtp_0, u_regs.ctrl_q)" $(LOGS)/floorplan_spare_bad.log || \
+	        ! grep -q "^check_floorplan: 2 spare flops exempted" $(LOGS)/floorplan_spare_bad.log; then \
+	    echo "check_floorplan: tests/cases/floorplan_spare_bad.def did not exempt exactly the two spare flops"; exit 1; \
+	else \
+	    echo "check_floorplan: tests/cases/floorplan_spare_bad.def exempted its two spare flops and rejected the other two"; \
 	fi

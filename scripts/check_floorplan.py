@@ -340,7 +340,10 @@ def main():
         chained.update(order)
     check(bool(scan_flops) and chained == scan_flops, f"{len(chained)} of {len(scan_flops)} scan flops in the chains")
     plain = [n for n, c in components.items() if re.match(r"sky130_fd_sc_hd__e?df", c[0])]
-    check(not plain, f"{len(plain)} flops without scan")
+    spares = [n for n in plain if n.startswith("spare_")]
+    plain = [n for n in plain if not n.startswith("spare_")]
+    check(not plain, f"{len(plain)} flops without scan" + (f" ({', '.join(sorted(plain)[:5])})" if plain else ""))
+    print(f"check_floorplan: {len(spares)} spare flops exempted from scan")
 
     print(f"check_floorplan: {len(failures)} failed")
     return 1 if failures else 0
