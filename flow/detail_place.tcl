@@ -44,10 +44,11 @@ foreach line [split [string trim [read $listing]] "\n"] {
     }
     set tied 1
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
             continue
         }
-        if {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "LO"} {
+        if {[$mterm getIoType] eq "INPUT" || [$mterm getName] eq "LO"} {
             set expected $net
         } else {
             set expected NULL

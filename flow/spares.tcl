@@ -17,7 +17,7 @@ set domains {core_clk core lclk line hclk fabric}
 set pitch 200.0
 set least_flops 32
 
-# Contents of one cluster, after its tie cell
+# Contents of one cluster, after its two tie cells
 set cluster_cells {
     inv sky130_fd_sc_hd__inv_2 2
     nand2 sky130_fd_sc_hd__nand2_2 2
@@ -144,8 +144,9 @@ foreach row $rows {
     set row_base [expr {min($row_base, [lindex [$row getOrigin] 1])}]
 }
 
-# Build each cluster: one tie cell whose low output holds every input, the cells in a line to its
-# right, each marked placed so that detailed placement moves it to the nearest legal site
+# Build each cluster in a line from its point, each cell marked placed so that detailed placement
+# moves it to the nearest legal site. The flops hang on a tie cell of their own, so that a change
+# that takes a flop cuts its clock and reset off a net that holds no gate input.
 set sites [lsort -index 3 -real [lsort -index 2 -real [lsort -index 1 [lsort -index 0 $sites]]]]
 set numbers {}
 set made {}
@@ -158,22 +159,28 @@ foreach site $sites {
     set left [expr {round($x * $dbu / $site_width) * $site_width}]
     set bottom [expr {$row_base + int(($y * $dbu - $row_base) / $row_height) * $row_height}]
 
-    set tie [odb::dbInst_create $block $tie_master ${cluster}_tie]
-    set low [odb::dbNet_create $block ${cluster}_lo]
-    [$tie findITerm LO] connect $low
-    $tie setLocation $left $bottom
-    $tie setPlacementStatus PLACED
-    $tie setDoNotTouch 1
-    set left [expr {$left + [$tie_master getWidth] + 2 * $site_width}]
-    puts $listing "$cluster $clock ${cluster}_tie sky130_fd_sc_hd__conb_1 ${cluster}_lo"
-    dict incr made tie
+    # Place the tie cells, one for the gates and one for the flops
+    set tie_nets {}
+    foreach {index net_name} [list 0 ${cluster}_lo 1 ${cluster}_flop_lo] {
+        set tie [odb::dbInst_create $block $tie_master ${cluster}_tie_$index]
+        set net [odb::dbNet_create $block $net_name]
+        [$tie findITerm LO] connect $net
+        $tie setLocation $left $bottom
+        $tie setPlacementStatus PLACED
+        $tie setDoNotTouch 1
+        lappend tie_nets $net
+        set left [expr {$left + [$tie_master getWidth] + 2 * $site_width}]
+        puts $listing "$cluster $clock ${cluster}_tie_$index sky130_fd_sc_hd__conb_1 $net_name"
+        dict incr made tie
+    }
 
     foreach {kind master_name count} $cluster_cells {
         set master [$db findMaster $master_name]
         for {set index 0} {$index < $count} {incr index} {
             set inst [odb::dbInst_create $block $master ${cluster}_${kind}_$index]
+            set low [lindex $tie_nets [expr {$kind eq "dfrtp"}]]
             foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
                     [$inst findITerm [$mterm getName]] connect $low
                 }
             }
@@ -185,11 +192,13 @@ foreach site $sites {
                 $inst setDoNotTouch 1
             }
             set left [expr {$left + [$master getWidth]}]
-            puts $listing "$cluster $clock [$inst getName] $master_name ${cluster}_lo"
+            puts $listing "$cluster $clock [$inst getName] $master_name [$low getName]"
             dict incr made $kind
         }
     }
-    $low setDoNotTouch 1
+    foreach net $tie_nets {
+        $net setDoNotTouch 1
+    }
     puts "spares: $cluster at ([format %.1f $x], [format %.1f $y]) um"
 }
 close $listing
