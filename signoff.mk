@@ -12,9 +12,9 @@ FINAL_NETLIST = $(FLOW_BUILD)/10_fill.v
 SCAN_CHAINS = $(FLOW_BUILD)/scan_chains.txt
 PYTHON_EXE ?= python3
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-OWN_CHECKS = lane-table clock-tree utilization netlist-reset scan-shift npc-pairs bufmgr-checks
+OWN_CHECKS = lane-table clock-tree utilization netlist-reset scan-shift npc-pairs bufmgr-checks spare-table
 
-.PHONY: own-checks own-checks-selftest signoff lane-table-doc $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-selftest signoff lane-table-doc spare-table-doc $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
 # Run each target of $(1) in turn, count the results and fail if any failed
 define run_each
@@ -64,6 +64,29 @@ lane-table-doc:
 	$(OWN_MAKE) lane-table || status=1; \
 	LANE_DOC=doc/lane_table.rst LANE_COMMIT=$(LAYOUT_COMMIT) OWN_BUILD=$(OWN_BUILD) tclsh scripts/lane_table.tcl || status=1; \
 	exit $$status
+
+# Spare cells by cluster, kind and place, from the final DEF unless told otherwise
+SPARE_DEF ?= $(FLOW_BUILD)/10_fill.def
+
+spare-table:
+	python3 scripts/spare_table.py $(SPARE_DEF)
+
+spare-table-doc:
+	python3 scripts/spare_table.py $(SPARE_DEF) --doc doc/spare_table.rst --commit $(LAYOUT_COMMIT)
+
+spare-table-selftest:
+	@mkdir -p $(OWN_BUILD)
+	@echo "spare-table: tests/cases/spare_unplaced.def and a layout without spares must fail"
+	@if python3 scripts/spare_table.py tests/cases/spare_unplaced.def > $(OWN_BUILD)/spare_table_case.log 2>&1; then \
+	    echo "spare-table: the unplaced spare flop was not caught"; exit 1; \
+	fi
+	@grep -E "FAIL, spare_pacer_core_0_dfrtp_1: not placed" $(OWN_BUILD)/spare_table_case.log || \
+	    { echo "spare-table: the run failed without naming the unplaced spare"; exit 1; }
+	@if python3 scripts/spare_table.py tests/cases/floorplan_bad.def > $(OWN_BUILD)/spare_table_none.log 2>&1; then \
+	    echo "spare-table: the layout without spares was not caught"; exit 1; \
+	fi
+	@grep -E "FAIL, no spare cells" $(OWN_BUILD)/spare_table_none.log || { echo "spare-table: the run failed without a miss"; exit 1; }
+	@echo "spare-table: the unplaced spare and the missing spares were caught"
 
 lane-table-selftest:
 	@mkdir -p $(OWN_BUILD)
