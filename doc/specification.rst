@@ -1584,3 +1584,81 @@ test enable so that every gated clock runs while shifting. Each chain's last flo
 reaches its ``scan_out`` through an AND gate with ``scan_en``, so the scan
 outputs stay at 0 in functional mode even where a chain ends on a flop without
 reset.
+
+The spare flip-flops described under Spare cells are the only flip-flops
+outside full scan.
+
+Spare cells
+-----------
+
+The block carries spare cells so that a logic fix found after tape-out can be
+made on the metal layers alone. The ``spares`` stage of the flow adds them after
+scan stitching and before detailed placement, which legalizes them with the
+rest of the logic. They are grouped in clusters, and each cluster stands among
+the flip-flops of one unit and one clock domain. The domain of a flop is found
+by tracing its clock pin back through clock gates and buffers to its port.
+
+Every input of a spare cell is held low by a tie cell
+(``sky130_fd_sc_hd__conb_1``) of its cluster, and every output is left open.
+A cluster has two tie cells, one for the gates and one for the flip-flops, so
+a change that takes a flip-flop cuts its clock and reset off a net that holds
+no gate input. The spare flip-flops (``sky130_fd_sc_hd__dfrtp_2``) have their
+clock, data and reset on that net. The held reset keeps their output at 0 from
+power-up, and the clock never toggles. They are the only flip-flops in the
+block outside full scan and without a clock, so the flow's constrained-pin
+checks and the floorplan check exempt exactly the instances named ``spare_*``
+and print how many they exempted.
+
+Every spare instance, tie cell and tie net is named
+``spare_UNIT_DOMAIN_N``, followed by the cell kind and its index for an
+instance (``spare_pacer_core_3_nand2_1``, ``spare_pacer_core_3_tie_0``,
+net ``spare_pacer_core_3_lo`` for the gates and
+``spare_pacer_core_3_flop_lo`` for the flip-flops). The domains are ``core``
+(``core_clk``), ``line`` (``lclk``) and ``fabric`` (``hclk``). Spare gates,
+tie cells and tie nets are marked dont_touch, so that repair leaves them as
+they are. The spare flip-flops are not, because a dont_touch flip-flop stops
+the clock tree builder. Detailed placement checks after repair that every
+spare cell kept its master, its place, its ties and its open outputs, and
+stops if one did not. The generated spare table gives every cluster with its
+position and contents.
+
+======== ============================= ======= ===== ====================================
+Kind     Cell                          Cluster Total Typical use
+======== ============================= ======= ===== ====================================
+inv      ``sky130_fd_sc_hd__inv_2``    2       64    Invert a condition or an enable
+nand2    ``sky130_fd_sc_hd__nand2_2``  2       64    Add a term to a decode
+nor2     ``sky130_fd_sc_hd__nor2_2``   1       32    Mask a signal, block a strobe
+a21oi    ``sky130_fd_sc_hd__a21oi_2``  1       32    Qualify a set or clear term
+o21ai    ``sky130_fd_sc_hd__o21ai_2``  1       32    Qualify an enable
+mux2     ``sky130_fd_sc_hd__mux2_2``   1       32    Select a value, hold a register
+buf      ``sky130_fd_sc_hd__buf_4``    1       32    Drive a long leg, fix a hold path
+dfrtp    ``sky130_fd_sc_hd__dfrtp_2``  2       64    Add a pipeline stage or a state bit
+tie      ``sky130_fd_sc_hd__conb_1``   2       64    Hold the cluster's inputs low
+======== ============================= ======= ===== ====================================
+
+Clusters are placed on a grid of 200 um tiles. A tile that holds at least 32
+flip-flops of one domain gets a cluster at the median position of those flops,
+named after the unit that owns most of them, and a unit that owns no such tile
+gets one cluster at the median of its flops. This gives 32 clusters: 29 on
+``core_clk`` (11 beside the pacer, 5 beside the registers, 4 beside the ingress
+writer, 3 beside the FIFO's write side and 2 each beside the assembler, the
+buffer manager and the rate controller), 2 on ``lclk`` (the FIFO's read side
+and the lane transmitter) and 1 on ``hclk`` (the AHB-Lite slave). The 416 cells
+are 1.2% of the 36,067 placed standard cells, taps excluded, and add
+0.004 mm2, which leaves utilization at 44.8%.
+
+The tile size follows from the reach of a fix. The flow's wire model gives
+0.168 fF/um on average over met1 to met4, with 0.893 ohm/um on met1 and met2
+and 0.157 ohm/um on met3 and met4. A 200 um leg is 33.6 fF, and its own
+distributed delay is 3.0 ps on met1 or met2 and 0.5 ps on met3 or met4, so the
+reach is set by the driver charging the wire, not by the wire's resistance.
+At ss, the kit's tables put the delay that such a leg adds at 0.11 ns behind
+``buf_4``, 0.17 to 0.22 ns behind ``inv_2``, ``nand2_2``, ``mux2_2`` and
+``dfrtp_2``, and 0.42 to 0.46 ns behind ``nor2_2``, ``a21oi_2`` and
+``o21ai_2``, whose series pull-up is slow. A fix must therefore stay within
+200 um (x plus y) of the cluster that it uses, which is the farthest that a
+point of a 200 um tile lies from the tile's centre. A cluster stands at the
+median of its tile's flops rather than at the centre, so check the distance
+in the spare table for each fix. A fix goes out to the cluster and back, so it
+adds up to twice the leg's delay. A long leg from a NOR-type gate should pass
+through the cluster's ``buf_4``.
