@@ -515,6 +515,33 @@ simulation of the final netlist (``make own-checks``) shifts through every
 chain, and it passed on the layout of commit e4e8755. No test patterns are
 delivered with the block.
 
+Spare cells
+-----------
+
+The block holds 32 clusters of spare gates and flip-flops for a metal-only
+change. The spare cell table lists every cluster with its position, its clock
+domain and its cells, and the specification (section Spare cells) gives the
+mix and the reach. Every spare cell has its inputs on a tie net of its
+cluster and its outputs open, and its name starts with ``spare_``.
+
+To make a change with spares:
+
+1. Find the nearest cluster of the right clock domain in the spare cell
+   table. Every end of the change must lie within 200 um (x plus y) of it.
+2. Cut each input that you use off its tie net on metal, and connect it and
+   the output to the logic that the change needs. Leave the unused spares
+   tied.
+3. For a flip-flop, cut ``CLK`` and ``RESET_B`` off the cluster's
+   ``_flop_lo`` net as well, and wire the clock from the nearest leaf buffer
+   of the domain's tree and the reset from the domain's reset net at the
+   nearest flip-flop of that domain.
+4. Reroute the changed nets on met1 to met4 and run sign-off again.
+
+A flip-flop taken from the spares is not on a scan chain, so scan does not
+test it. Note that the spare flip-flops' clock pins are tied, so the flow's
+own checks exempt exactly the ``spare_*`` names and print their count. Once
+you wire a spare flip-flop to a clock it is timed like any other register.
+
 Power
 -----
 
