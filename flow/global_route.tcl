@@ -22,7 +22,7 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # only 11 to 15% overall and detailed routing closes in a few passes. A cut of 0.1 on met3 left two
 # horizontal edges one track over at the mouth of the channel east of pool bank 1, with raw tracks
 # free, so met3 keeps 0.05 (met3 is 16% used).
-set_global_routing_layer_adjustment met1 0.15
+set_global_routing_layer_adjustment met1 0.2
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.1
