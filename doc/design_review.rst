@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through it.
 Each finding below keeps its failing case, its severity, the fix taken into
 the plan, and the test or run that covers it. A second review of the plan
 added the cases R2-1 to R2-6, and a closure review of the signed-off design
-added C-1 to C-6. Where a cover is still missing, the row says so.
+added C-1 to C-6. The hand-off review of release 1.0 added H-1 to H-3, and the
+review of the plan for release 1.1 added RV-1 to RV-5. Where a cover is still
+missing, the row says so.
 
 First review
 ------------
@@ -271,3 +273,117 @@ for exceptions whose kind is not true and for behaviour that no run showed.
      - ``make bufmgr-checks`` in Verilator and in the simulator; the workload
        run gives 33,978 fill updates, 181 of them through the bypass one
        cycle apart.
+
+Hand-off review of release 1.0
+------------------------------
+
+Release 1.0 was read as a chip team reads a block before it accepts the
+hand-off. Three things that a production block carries were missing, and one
+margin rested on an assumption that the kit's data does not support.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case or margin
+     - Severity
+     - Fix
+     - Cover
+   * - H-1
+     - SRAM timing at ss and ff rested on a 10% derate of the typical view,
+       while the kit's standard cells are about twice as slow at ss and two
+       thirds as fast at ff. Timed again under derates from the kit, the 1.0
+       layout has no failing path. The read of pool bank 0 into
+       ``u_pool.rd_data`` loses 0.55 ns and keeps +1.405 ns at ss.
+     - serious
+     - Derates from the standard cells' delay ratios (specification, SRAM
+       timing at the sign-off corners): 2.49 late and 0.51 early on the
+       macros' delays, 2.49 on their setup checks, hold checks at the view's
+       values, in both modes and at every corner. The integration notes give
+       the access-time budget at each SRAM port.
+     - Run record SRAM derates from the kit's standard cells; ``make
+       sram-derates`` in CI, failing on ``tests/cases/sram_derate_low.sdc``;
+       ``make sram-paths`` and sign-off's slack group on the 1.1 layout
+       (run record Release 1.1 layout).
+   * - H-2
+     - The free rows held plain filler only, so the block added no
+       decoupling capacitance of its own beside logic that draws about
+       47 mW at tt.
+     - moderate
+     - Decap cells before detailed routing in alternate rows of the logic
+       band, at least 1.76 nF, ten times the logic's switched capacitance per
+       cycle (specification, Decoupling capacitance). The flow stops below
+       that.
+     - Run record Release 1.1 layout (decap count, area, shares, and the
+       DRC, LVS, antenna, IR and power groups of sign-off).
+   * - H-3
+     - No spare cells, so a functional fix after tape-out would need new
+       base layers.
+     - moderate
+     - 34 clusters of tied spare gates and reset flip-flops beside every unit
+       and in each clock domain's area, created after global placement, kept
+       out of the scan chains and the trees (specification, Spare cells).
+       Detailed placement stops if repair lost, changed or rewired a spare.
+     - ``make spare-table`` and the spare cell table; the floorplan check,
+       failing on ``tests/cases/floorplan_spare_bad.def``; whole sign-off on
+       the 1.1 layout (run record Release 1.1 layout).
+
+Review of the release 1.1 plan
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - RV-1
+     - Spare flip-flops with tied inputs have no clock, so the flow's
+       constrained-pin check stops the placement and clock-tree stages, and
+       the floorplan check counts them as flops without scan.
+     - serious
+     - The specification names the spare flip-flops as the only flip-flops
+       outside full scan and without a clock. The constrained-pin checks and
+       the floorplan check exempt exactly the ``spare_*`` names and print the
+       count (68 spare pins in the flow, 68 flops in the
+       floorplan check).
+     - ``make floorplan-check-ci`` with ``tests/cases/floorplan_spare_bad.def``,
+       where a plain flop and a flop named ``u_pacer.spare_dfrtp_0`` still
+       fail; the placement and tree stages of the 1.1 flow.
+   * - RV-2
+     - The other OpenRAM macro's slow and fast views are at 1.8 V and 25 C
+       and equal its typical view scaled by 1.10 and 0.90, so weighing them
+       in would return the 1.0 derate.
+     - serious
+     - Derates from the standard cells at the sign-off conditions only. The
+       derate script reads the macro's three views and reports the scaling.
+     - ``constraints/sram_derates.txt``; run record SRAM derates from the
+       kit's standard cells.
+   * - RV-3
+     - Per-corner derates in one constraint file would give the repair
+       sessions, which load both corners, one corner's factors, and the
+       hand-off constraints are written from the ss session.
+     - serious
+     - One conservative pair in both modes for every corner: 2.49 late on
+       delays and setup checks, 0.51 early on delays. The hold checks keep
+       1.00, because sign-off refuses an early check derate below 1 and the
+       views' hold times are negative.
+     - ``make sram-derates``; the hand-off constraints of release 1.1.
+   * - RV-4
+     - A pending row for spares would leave the release open.
+     - moderate
+     - No entry for spares. The spare flops' clock pins are tied, since with
+       them unconnected the early sign-off failed ``constrained`` on 64 spare
+       flops.
+     - Whole sign-off and the release run on the 1.1 layout (run record
+       Release 1.1).
+   * - RV-5
+     - CI ran 966 s at its last landing against 1,200 s.
+     - moderate
+     - Decap goes in after the stages that CI runs. The spares stage runs in
+       CI's placement and adds under a second.
+     - CI time at the landing of release 1.1 (run record Release 1.1).

@@ -9,14 +9,14 @@ is one flat level in the sky130 high-density library, 3,571.44 by 1,787.04 um,
 and every signal pin is on its south edge, facing the framer, the aggregator
 and the fabric.
 
-The layout of commit e4e8755 is built by the flow from the RTL that closes
-review findings C-1 to C-3 (design review, section Closure review). It is
-release 1.0, signed off by the whole sign-off of ``make signoff`` from a clean
-clone and by the release run of sign-off (run record Release 1.0 sign-off).
-The figures below are of that layout, and each names the run that made it:
-the whole sign-off at commit e4e8755, sign-off's groups run with ``--only`` on
-the same layout, the flow's final timing, or the own checks of
-``make own-checks``.
+Release 1.1 is the RTL of release 1.0 in a layout that adds decap cells and
+spare cells for metal-only changes, timed with SRAM derates taken from the
+kit's standard cells (design review, section Hand-off review of release 1.0).
+The figures below are of the layout that the flow builds at commit f6f72fe, and
+each names the run that made it: the whole sign-off of ``make signoff`` at
+commit f6f72fe, sign-off's groups run with ``--only`` on the same layout, the
+flow's final timing, or the own checks of ``make own-checks``. The release
+notes say how release 1.1 was signed off and how release 1.0 is rebuilt.
 
 The behaviour at the ports and the registers is given in the interface
 document. A ``CTRL`` write with flush gets ERROR while the flow is enabled or
@@ -84,7 +84,7 @@ for every port with a budget, a setup and a hold arc at an input or a
 clock-to-output arc at an output. The scan outputs are held at 0 in the
 functional mode, so the functional views give them no arc.
 ``make handoff-selftest`` shows the check failing on the bad views in
-``tests/cases/views_bad.*``. On the layout of commit e4e8755 every view
+``tests/cases/views_bad.*``. On the layout of commit f6f72fe every view
 passed it.
 
 Port timing of the views
@@ -97,7 +97,7 @@ port against the clock pin, because a view has no clock tree in which to find
 a reference register. Their slacks are therefore not sign-off figures, and
 the hold slacks of ``cli_data`` at every corner and of ``hwdata`` at tt and
 ff are negative there for that reason. The table gives some of the figures of
-the layout of commit e4e8755, in ns.
+the layout of commit f6f72fe, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -111,52 +111,52 @@ the layout of commit e4e8755, in ns.
      - ff, view
    * - ``cli_data[0]``
      - hold slack
-     - -1.720
-     - -1.720
-     - -0.707
-     - -0.707
+     - -1.705
+     - -1.705
+     - -0.724
+     - -0.724
    * - ``cli_ready``
      - late arrival
-     - 4.614
-     - 4.614
-     - 1.591
-     - 1.591
+     - 4.824
+     - 4.824
+     - 1.732
+     - 1.732
    * - ``hwdata[0]``
      - setup slack
-     - 7.671
-     - 7.671
-     - 8.283
-     - 8.283
+     - 7.682
+     - 7.682
+     - 8.271
+     - 8.271
    * - ``hrdata[0]``
      - early arrival
-     - 2.240
-     - 2.238
-     - 0.777
-     - 0.777
+     - 2.405
+     - 2.403
+     - 0.804
+     - 0.804
    * - ``fr_slot``
      - hold slack
-     - 1.505
-     - 1.505
-     - 1.066
-     - 1.066
+     - 1.503
+     - 1.503
+     - 1.062
+     - 1.062
    * - ``tx_ctl[3]``
      - late arrival
-     - 2.254
-     - 2.255
-     - 0.826
-     - 0.826
+     - 2.219
+     - 2.220
+     - 0.806
+     - 0.806
    * - ``tx_ctl[3]``
      - setup slack
-     - 0.203
-     - 0.082
-     - 0.247
-     - 0.199
+     - 0.205
+     - 0.089
+     - 0.248
+     - 0.202
    * - ``tx_ctl[3]``
      - hold slack
-     - 0.309
+     - 0.306
      - 0.189
-     - 0.447
-     - 0.399
+     - 0.446
+     - 0.400
 
 Every arc of the inputs, the client bus and the AHB-Lite port agrees within
 5 ps. The lane outputs (``tx_data``, ``tx_ctl``) agree in arrival within
@@ -172,7 +172,8 @@ Outline and pins
 The die is 3,571.44 by 1,787.04 um, 2:1 with its long side south. The
 standard-cell rows start 10.12 um inside the west and east edges and 5.44 um
 inside the south and north edges, which gives a core of 3,551.2 by
-1,776.16 um at 45.02% utilization (own utilization check).
+1,776.16 um at 45.06% utilization (own utilization check, with the spare
+cells counted and decap, taps and fill left out).
 
 All 198 signal pins are on met2 on the south edge, in the frozen order west
 to east. Each pin is a 0.14 by 0.49 um shape at the die edge. Within a bus
@@ -224,7 +225,8 @@ met2 track grid, so a pitch of 10.0 um appears as 9.66 or 10.12 um.
      - 3,419.87 to 3,452.99
      - 11.04
 
-The positions are those of the routed DEF of commit e4e8755, and the
+The positions are those of the routed DEF of commit f6f72fe, unchanged from
+release 1.0, and the
 floorplan check of every landing holds the side, the layer and the order. The
 supply pins are described under Power.
 
@@ -249,33 +251,36 @@ four forwarded clocks.
      - 12.0 ns
      - 0.36 ns
      - skew 0.6 ns, insertion 3.5 ns
-     - 0.288 ns, 2.990 ns
+     - 0.404 ns, 3.377 ns
    * - ``lclk``
      - framer, 78.125 MHz
      - 12.8 ns
      - 0.384 ns
      - skew 0.5 ns, insertion 3.0 ns
-     - 0.109 ns, 1.385 ns
+     - 0.100 ns, 1.362 ns
    * - ``hclk``
      - fabric, 50 MHz
      - 20.0 ns
      - 0.6 ns
      - none stated
-     - 0.068 ns, 1.221 ns
+     - 0.045 ns, 1.306 ns
    * - ``tx_fclk[3:0]``
      - generated in the block from ``lclk``
      - 12.8 ns
      - 0.384 ns
      - within 1.5 ns of one another
-     - 0.059 ns apart
+     - 0.020 ns apart
 
 Hold uncertainty is 0.05 ns on every clock. The tree figures come from the
 own clock tree check and the ``tx_fclk`` spread from the own lane table
-(``make own-checks``), both of the layout of commit e4e8755. At ff the
-``core_clk`` tree has a skew of 0.102 ns and an insertion delay of 1.088 ns.
+(``make own-checks``), both of the layout of commit f6f72fe. At ff the
+``core_clk`` tree has a skew of 0.147 ns and an insertion delay of 1.276 ns.
 The ``core_clk`` figures include the SRAM clock pins. Sign-off limits the skew
 at the ``core_clk`` port registers to 0.5 ns, and the whole sign-off at
-commit e4e8755 found 0.111 ns at ss.
+commit f6f72fe found 0.073 ns at ss. The ``core_clk`` insertion delay is 0.39 ns
+longer than in release 1.0, because the tree builder built a deeper tree of
+inverters (13 levels, 738 cells, against 11 levels and 1,091 cells) for the
+changed placement. It stays 0.12 ns inside its target at ss.
 
 The 32 word registers of the FIFO between the core and the lanes each have an
 integrated clock gate (``sky130_fd_sc_hd__sdlclkp``) on ``core_clk``, and
@@ -310,23 +315,23 @@ this leaves at least 5.8 ns of setup and 5.8 ns of hold at the block's pins.
      - ff, minimum RC
    * - Lane data and control minus ``tx_fclk``, all lanes
      - -0.6 to +0.6 ns
-     - -0.195 to -0.097 ns
-     - -0.084 to -0.070 ns
+     - -0.170 to -0.075 ns
+     - -0.077 to -0.064 ns
    * - Spread of the four ``tx_fclk``
      - at most 1.5 ns
-     - 0.059 ns
      - 0.020 ns
+     - 0.008 ns
    * - Worst setup and hold slack of the lane outputs
      - at least 0
-     - +0.20 ns, +0.24 ns
-     - +0.25 ns, +0.43 ns
+     - +0.18 ns, +0.27 ns
+     - +0.24 ns, +0.43 ns
 
 The first two rows come from the own lane table, which lists every lane at
 both corners, and the last from the flow's final timing, both of the layout
-of commit e4e8755. The negative offsets mean that the data changes slightly
+of commit f6f72fe. The negative offsets mean that the data changes slightly
 before its clock edge at the pins. In sign-off's slack group on the same
 layout the worst functional setup of the block is a lane output
-(``tx_ctl[3]``, +0.201 ns at ss).
+(``tx_data[2]``, +0.184 ns at ss).
 
 The window holds at the block's pins only. Skew between a lane's ten wires on
 the way to the framer adds to it, so route each lane as one matched group. The
@@ -419,21 +424,21 @@ In both modes the constraints drive every input from a
 to 1.5 ns.
 
 The mean register arrivals below are from the flow's final clock report of the
-layout of commit e4e8755. The stand-alone constraints of the hand-off set each
+layout of commit f6f72fe. The stand-alone constraints of the hand-off set each
 budget against a named reference register, so a timer takes that register's
 arrival at each corner.
 
 ========== ======== ========
 Clock      ss       ff
 ========== ======== ========
-core_clk   2.872 ns 1.056 ns
-lclk       1.349 ns 0.532 ns
-hclk       1.183 ns 0.448 ns
+core_clk   3.287 ns 1.244 ns
+lclk       1.342 ns 0.528 ns
+hclk       1.285 ns 0.467 ns
 ========== ======== ========
 
-At ss, for example, a client input may change no earlier than 2.872 ns after
+At ss, for example, a client input may change no earlier than 3.287 ns after
 the ``core_clk`` edge at the pin, and must arrive no later than
-2.872 + 4.8 = 7.672 ns after it.
+3.287 + 4.8 = 8.087 ns after it.
 
 Resets
 ------
@@ -510,15 +515,15 @@ it stays at 0 in the functional mode. In the functional mode, tie
 ``test_mode`` and ``scan_en`` low.
 
 Sign-off's slack group found the shift mode with a worst setup slack of
-+1.708 ns at ss and a worst hold slack of +0.130 ns at ff. The own scan shift
++2.039 ns at ss and a worst hold slack of +0.118 ns at ff. The own scan shift
 simulation of the final netlist (``make own-checks``) shifts through every
-chain, and it passed on the layout of commit e4e8755. No test patterns are
+chain, and it passed on the layout of commit f6f72fe. No test patterns are
 delivered with the block.
 
 Spare cells
 -----------
 
-The block holds 32 clusters of spare gates and flip-flops for a metal-only
+The block holds 34 clusters of spare gates and flip-flops for a metal-only
 change. The spare cell table lists every cluster with its position, its clock
 domain and its cells, and the specification (section Spare cells) gives the
 mix and the reach. Every spare cell has its inputs on a tie net of its
@@ -570,15 +575,19 @@ The specification limits the static IR drop to 3% per rail, taking 3 mW for
 each SRAM. The limit covers the whole path from the chip's supply to the
 block's cells, because the chip's drop and the block's drop add. The block's
 share is its own measured drop with the supplies held at the met5 pins. The
-whole sign-off at commit e4e8755 found 0.061% on ``VDD`` and 0.060% on
-``VSS`` (1.09 mV), which leaves 2.939% on ``VDD`` and 2.940% on ``VSS`` for
+whole sign-off at commit f6f72fe found 0.061% on ``VDD`` (1.09 mV) and 0.060%
+on ``VSS`` (1.08 mV), which leaves 2.939% on ``VDD`` and 2.940% on ``VSS`` for
 the chip. The block's
 analysis held every pin shape at the supply over its whole length, so you
 must count in the chip's share the drop along the 3.55 mm straps from the
 points where you feed them.
 
-Sign-off's power group on the layout of commit e4e8755 estimated the power at
-113.1 mW at tt in the workload run, of which 65.6 mW is in the nine SRAMs.
+Sign-off's power group on the layout of commit f6f72fe estimated the power at
+113.2 mW at tt in the workload run, of which 65.6 mW is in the nine SRAMs.
+The 44,779 decap cells hold about 2.1 nF between the rails in alternate rows
+of the logic band (specification, Decoupling capacitance). The kit's Liberty
+gives them almost no leakage (0.15 uW in all at tt), so the figure does not
+include the leakage of their gate oxide.
 The IR-drop analysis takes 3 mW for each SRAM, as the specification asks,
 which is less than this estimate.
 
@@ -614,13 +623,70 @@ The pool and descriptor macros are ``sky130_sram_2kbyte_1rw1r_32x512_8`` and
 the link macros ``sky130_sram_1kbyte_1rw1r_8x1024_8``, all with the
 orientation FS in the DEF.
 
-Figures that rest on typical SRAM timing
-----------------------------------------
+SRAM access budget
+------------------
 
-The PDK gives the SRAMs a typical Liberty view only. The block times them with
-that view at every corner under a derate of 10%, so every figure below that
-passes through an SRAM is an estimate. The slacks are the worst at the
-registers and pins named.
+The PDK gives the SRAMs a typical Liberty view only (tt, 1.80 V, 25 C). The
+block times them with that view at every corner, with the macros' delays
+derated by 2.49 late and 0.51 early and their setup checks by 2.49, the
+extreme delay ratios of the kit's standard cells between ss or ff and tt
+(specification, SRAM timing at the sign-off corners). Every figure that passes
+through an SRAM is therefore an estimate, and the budget below tells you what
+a characterized view of the macros must meet.
+
+The macros give read data after the falling edge of their clock. The first
+table gives, for each read port, the latest read data at the macro's
+``dout1`` pins after the falling edge at its clock pin that still meets setup
+at the capturing registers, and the setup slack on the derated view. Read
+data meets hold at any access time of zero or more, because it is checked
+against the rising edge 6 ns before the launching falling edge. Macro names
+are those of the floorplan table under Keep-outs.
+
+====== ========== ========== ========== ==========
+Macro  Latest, ss Latest, ff Slack, ss  Slack, ff
+====== ========== ========== ========== ==========
+P0           2.61       4.79      +1.58      +3.67
+P1           2.80       4.75      +1.75      +3.75
+P2           3.16       4.95      +2.04      +3.84
+P3           2.78       4.86      +1.74      +3.78
+P4           2.96       4.80      +1.94      +3.79
+P5           2.86       4.82      +1.84      +3.81
+L0           3.44       5.05      +2.48      +4.09
+L1           3.65       5.05      +2.69      +4.09
+D            3.26       4.94      +2.20      +3.90
+====== ========== ========== ========== ==========
+
+The second table gives the setup and hold times that the block leaves each
+port's inputs (address, chip select, write enable, data and mask), measured
+at the macro pins against the rising edge at the macro's clock pin. A
+characterized view whose setup and hold times stay within these is met.
+
+====== ==== ========== ========= ========== =========
+Macro  Port Setup, ss  Hold, ss  Setup, ff  Hold, ff
+====== ==== ========== ========= ========== =========
+P0     0          6.66      1.54       9.88      0.55
+P0     1          7.98      1.32      10.41      0.44
+P1     0          6.76      1.48       9.93      0.52
+P1     1          8.64      1.06      10.65      0.32
+P2     0          6.43      1.86       9.82      0.58
+P2     1          7.29      1.33      10.21      0.46
+P3     0          6.82      1.48       9.98      0.53
+P3     1          7.16      1.36      10.09      0.50
+P4     0          6.18      1.50       9.79      0.51
+P4     1          7.81      1.35      10.35      0.45
+P5     0          5.83      2.03       9.60      0.66
+P5     1          8.09      1.28      10.38      0.47
+L0     0          3.22      1.01       9.08      0.28
+L0     1          3.57      1.99       9.02      0.59
+L1     0          2.34      1.66       8.77      0.54
+L1     1          3.24      2.26       8.90      0.69
+D      0          2.40      1.95       8.62      0.63
+D      1          2.58      1.82       8.72      0.58
+====== ==== ========== ========= ========== =========
+
+Both tables come from ``make sram-paths`` on sign-off's extraction of the
+layout of commit f6f72fe, in the functional mode. Other SRAM figures of
+that layout:
 
 .. list-table::
    :header-rows: 1
@@ -628,29 +694,16 @@ registers and pins named.
 
    * - Figure
      - Value and run
-   * - Setup at the pool's read capture register (``u_pool.rd_data``),
-       which has half a cycle after the SRAM read
-     - +1.97 ns at ss, flow's final timing of the layout of commit e4e8755
-   * - Setup at the buffer manager's registers that take link-table and
-       descriptor reads (``free_head``, ``stage2_data``,
-       ``stage4_link_data``)
-     - +2.08 ns at ss, same run
-   * - Hold at every register that takes SRAM read data
-     - at least +0.28 ns at ff, same run
-   * - Setup into SRAM address, data, mask and select pins
-     - +1.98 ns at ss (``u_bufmgr.u_desc`` data), same run
-   * - Hold into SRAM pins
-     - +0.45 ns at ff (``u_pool.g_bank[1]`` address), same run
    * - Power of the SRAMs
-     - 65.6 mW at tt, sign-off's power group on the layout of commit e4e8755
+     - 65.6 mW at tt, sign-off's power group
 
 The worst slacks of the design do not pass through an SRAM. In sign-off's
-slack group on the layout of commit e4e8755 the worst functional setup is a
-lane output (``tx_ctl[3]``, +0.201 ns at ss). The worst register-to-register
+slack group on the layout of commit f6f72fe the worst functional setup is a
+lane output (``tx_data[2]``, +0.184 ns at ss). The worst register-to-register
 setup is the pacer's accumulator (``u_pacer.count_now`` to ``u_pacer.acc``,
-+0.714 ns at ss), and the worst hold is the removal check at
-``u_lane.idle_toggle``, whose reset comes from ``u_event_rst.sync``
-(+0.114 ns at ff).
++0.568 ns at ss), and the worst hold is the removal check at
+``u_lane.late_slots``, whose reset comes from ``u_event_rst.sync``
+(+0.116 ns at ff).
 
 Known limits
 ------------
@@ -673,9 +726,14 @@ These points are open in this release. None of them fails a sign-off check.
 - After a cut period the rate controller keeps the demand of the discarded
   pass for one pass (specification, section Period catch-up). No run starts a
   flow before the rate pass of a cut first period after a core reset.
-- The whole sign-off at commit e4e8755 found no DRC violation of 236 rules
+- The whole sign-off at commit f6f72fe found no DRC violation of 236 rules
   and a clean LVS, but its DRC did not check density and its LVS treated the
   SRAMs as black boxes, so the chip's density check must cover the block.
+- The SRAMs are timed with their typical view under derates taken from the
+  standard cells. Hold the macros' characterized views against the access
+  budget (section SRAM access budget).
+- The spare flip-flops are outside the scan chains, so scan does not test a
+  spare flip-flop that a change puts to use.
 - The routed design's antenna check runs in OpenROAD, because the router's
   own check passed nets that sign-off fails.
 - The shift views are checked for their pins and arcs only, the reference

@@ -1,5 +1,111 @@
-Cuxhaven-OSM release 1.0
-========================
+Cuxhaven-OSM release notes
+==========================
+
+Release 1.1
+-----------
+
+Release 1.1 adds to release 1.0 what a production block carries at hand-off.
+The RTL did not change. The layout adds decap cells and spare cells
+for metal-only changes, and both modes' constraints time the SRAMs with
+derates taken from the kit's standard cells (design review, section Hand-off
+review of release 1.0). The figures below are of the layout that the flow
+builds at commit f6f72fe, from the whole sign-off of ``make signoff`` there
+(SIGNOFF PASS, 30 checks passed, 4 not applicable) and its own checks (run
+record Release 1.1 layout). The release commit and its sign-off runs are
+recorded in the run record Release 1.1 sign-off.
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAMs' delays are derated by 2.49 late and 0.51 early and their setup
+  checks by 2.49, in both modes and at every corner, in place of 10%. The
+  factors are the extreme delay ratios of the kit's standard cells between ss
+  or ff and tt (specification, SRAM timing at the sign-off corners), checked
+  in CI by ``make sram-derates``. The hold checks keep the view's values.
+- The integration notes give the access-time budget of every SRAM port at ss
+  and ff (``make sram-paths``).
+- 44,779 decap cells (2.11 nF, 584,167 um2) fill 29.8% of the free sites of
+  the logic band, in alternate rows, before detailed routing.
+- 34 clusters of spare cells (442 cells: inverters, NAND2, NOR2, AOI21,
+  OAI21, MUX2, buffers and reset flip-flops, with their tie cells) stand
+  beside every unit and in each clock domain's area. ``doc/spare_table.rst``
+  lists them, and the integration notes tell you how to use them.
+- Global placement holds the strip under the first macro row to 40% density,
+  which removed a one-track overflow at global route.
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Target
+     - Required
+     - Measured
+   * - Setup and hold, both modes, ss, tt and ff
+     - at least 0
+     - func +0.184 ns setup (ss), +0.116 ns hold (ff), shift +2.039 ns
+       setup (ss), +0.118 ns hold (ff), TNS 0
+   * - ``core_clk`` tree at ss
+     - skew 0.6 ns, insertion 3.5 ns
+     - 0.404 ns, 3.377 ns
+   * - ``lclk`` tree at ss
+     - skew 0.5 ns, insertion 3.0 ns
+     - 0.100 ns, 1.362 ns
+   * - ``tx_fclk[3:0]`` against one another
+     - within 1.5 ns
+     - 0.020 ns (ss), 0.008 ns (ff)
+   * - Lane data and control against ``tx_fclk``
+     - within +-0.6 ns at ss and ff
+     - -0.170 to -0.075 ns (ss), -0.077 to -0.064 ns (ff)
+   * - Worst SRAM read setup (pool bank 0 into ``u_pool.rd_data``)
+     - at least 0
+     - +1.58 ns (ss), +3.67 ns (ff), estimate
+   * - Payload in the workload run
+     - at least 99.5%
+     - 100.0%
+   * - Outline and utilization
+     - 2:1, 45%, die area at most 6,390,000 um2
+     - 3,571 x 1,787 um die (6,382,306 um2), 45.06%
+   * - Size
+     - about 37,000 cells
+     - 37,170 standard cells in the routed design, spares included,
+       31,709 cells synthesized (31,691 without buffers and ties)
+   * - Static IR drop, 3 mW per SRAM
+     - 3% per rail
+     - 0.061% on ``VDD`` and 0.060% on ``VSS`` (1.09 mV, estimate)
+   * - Coverage
+     - 90% of lines and branches
+     - lines 97.98%, branches 97.12%
+   * - Mutants
+     - 85% overall, 70% in control logic
+     - 29 of 30 (96.7%) overall, 15 of 20 (75%) in control logic
+
+The power estimate is 113.2 mW at tt in the workload run, 0.14 mW more than
+release 1.0, of which 65.6 mW is in the nine SRAMs. The decap and spare cells
+add 0.15 uW of leakage in the kit's Liberty.
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The open items of release 1.0 below stay open, except that the SRAM paths
+now rest on derates from the kit's data rather than on a 10% derate. The
+SRAM timing is still an estimate from the typical view. The spare
+flip-flops are outside the scan chains, so scan does not test one that a
+change puts to use. The ``core_clk`` insertion delay rose by 0.39 ns to
+3.377 ns at ss with the new tree, 0.12 ns inside its target.
+
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out commit e4e8755 and run ``make signoff`` in a clean clone. That
+commit's flow rebuilds the 1.0 layout, with the same DEF and synthesized
+netlist as the one signed off, and runs its sign-off and own checks (run
+record Release 1.0 sign-off).
+
+Release 1.0
+-----------
 
 Release 1.0 is commit e4e8755, the OSU mapper ``osm_top`` at ``NUM_FLOWS`` =
 32, one flat sky130 block with nine SRAM macros that runs at 83.3 MHz at ss
@@ -10,8 +116,8 @@ The release is signed off: at commit e4e8755 the whole sign-off of
 ``signoff run --release`` both ended in SIGNOFF PASS, with nothing open (run
 record Release 1.0 sign-off).
 
-Contents
---------
+Contents of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ============= ===============================================================
 Part          Contents
@@ -38,8 +144,8 @@ Documents     The specification, the interface document, the design review,
               the integration notes, the lane table and the run records
 ============= ===============================================================
 
-Figures
--------
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 Timing is on extracted wires at ss 1.60 V 100 C with maximum RC and at ff
 1.95 V -40 C with minimum RC. Every figure comes from the whole sign-off of
@@ -99,8 +205,8 @@ The power estimate is 113.1 mW at tt in the workload run, of which 65.6 mW is
 in the nine SRAMs. Every figure that passes through an SRAM rests on the
 SRAMs' typical Liberty view and is an estimate.
 
-Open items
-----------
+Open items of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 None of these fails a sign-off check.
 

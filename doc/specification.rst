@@ -1621,8 +1621,10 @@ detailed routing, so the router routes round them and no wire has to move
 for them. They go into alternate rows of the logic band, where the logic
 draws its current. In those rows a gap under 24 sites stays free, and a longer
 gap keeps 8 sites free at each end, next to the logic. The other rows and the
-ends of every gap keep room for post-route repair buffers, antenna diodes and
-the spare cells. The macro rows, the channel and the north corridor hold no
+ends of every gap keep room for post-route repair buffers and antenna diodes.
+The spare cells are placed before global routing, so they hold their sites
+before any decap goes in. In the layout, decap fills 29.8% of the band's free
+sites. The macro rows, the channel and the north corridor hold no
 decap, because no logic stands there. The flow stops if the decap falls under
 1.76 nF.
 
@@ -1693,13 +1695,14 @@ tie      ``sky130_fd_sc_hd__conb_1``   2       64    Hold the cluster's inputs l
 Clusters are placed on a grid of 200 um tiles. A tile that holds at least 32
 flip-flops of one domain gets a cluster at the median position of those flops,
 named after the unit that owns most of them, and a unit that owns no such tile
-gets one cluster at the median of its flops. This gives 32 clusters: 29 on
-``core_clk`` (11 beside the pacer, 5 beside the registers, 4 beside the ingress
-writer, 3 beside the FIFO's write side and 2 each beside the assembler, the
-buffer manager and the rate controller), 2 on ``lclk`` (the FIFO's read side
-and the lane transmitter) and 1 on ``hclk`` (the AHB-Lite slave). The 416 cells
-are 1.2% of the 36,067 placed standard cells, taps excluded, and add
-0.004 mm2, which leaves utilization at 44.8%.
+gets one cluster at the median of its flops. In the layout this gives 34
+clusters: 31 on ``core_clk`` (10 beside the pacer, 5 each beside the
+registers, the ingress writer and the FIFO's write side, 3 beside the buffer
+manager, 2 beside the rate controller and 1 beside the assembler), 2 on
+``lclk`` (the FIFO's read side and the lane transmitter) and 1 on ``hclk``
+(the AHB-Lite slave). The 442 cells are 1.2% of the 37,170 standard cells of
+the routed design and take 0.004 mm2, and utilization with them is 45.06%.
+The spare cell table lists the clusters of the current layout.
 
 The tile size follows from the reach of a fix. The flow's wire model gives
 0.168 fF/um on average over met1 to met4, with 0.893 ohm/um on met1 and met2

@@ -101,6 +101,33 @@ in the records.
      - 0
      - 45.02% utilization
      - e4e8755, SIGNOFF PASS in both runs
+   * - sram_derates, 1.0 layout
+     - sign-off slack group and SRAM path report
+     - +0.20 (sign-off); SRAM read +1.41
+     - 0.00
+     - +0.11 (ff)
+     - n/a
+     - n/a
+     - 45.02% utilization
+     - e4e8755 layout, constraints of c9db7b7
+   * - release_1_1_layout, first global route
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 2 edges, 1 track
+     - n/a
+     - n/a
+     - 1cdba4e
+   * - release_1_1_layout
+     - whole sign-off (make signoff)
+     - +0.44 (flow), +0.18 (sign-off)
+     - 0.00
+     - +0.12 (ff)
+     - 0
+     - 0
+     - 45.06% utilization
+     - f6f72fe, SIGNOFF PASS
 
 Records:
 
@@ -125,6 +152,10 @@ Records:
   table.
 - ``release.rst``: the two whole runs of release 1.0 at commit e4e8755 and
   the rebuild of its database from a clean clone.
+- ``sram_derates.rst``: the SRAM derates from the kit's standard cells, and the
+  1.0 layout timed under them.
+- ``release_1_1_layout.rst``: the overflow at global route and its cause, the
+  spare and decap cells, and the whole sign-off of the release 1.1 layout.
 - ``signoff.csv``: the main figures, written by sign-off's ``--record`` (with
   ``--only`` it renews those groups' figures) and compared by its record
   check.

@@ -77,11 +77,16 @@ def main():
     points = {}
     spread = {}
     macros = []
+    clusters = {}
     for name, master, x, y, orient in parts:
         if master in sizes:
             macros.append((name, master, x, y))
             continue
         if "fill" in master or "tap" in master or "decap" in master:
+            continue
+        cluster = re.match(r"(spare_[a-z]+_[a-z]+_\d+)_", name)
+        if cluster:
+            clusters.setdefault(cluster.group(1), []).append((x, y))
             continue
         unit = re.split(r"[./]", name)[0]
         colour = UNITS[unit][1] if unit in UNITS else OTHER_COLOUR
@@ -118,8 +123,17 @@ def main():
         draw.append(f"roundrectangle {px - 4:.1f} {py - 16:.1f} {px + 8.4 * len(label):.1f} {py + 5:.1f} 4 4")
         draw.append(f"fill '{colour}'")
         draw.append(f"text {px:.1f} {py:.1f} '{label}'")
+    # mark the spare cell clusters
+    draw.append("stroke black stroke-width 2 fill none")
+    for spots in clusters.values():
+        px, py = pixel(statistics.median(p[0] for p in spots), statistics.median(p[1] for p in spots))
+        draw.append(f"line {px - 5:.1f} {py - 5:.1f} {px + 5:.1f} {py + 5:.1f}")
+        draw.append(f"line {px - 5:.1f} {py + 5:.1f} {px + 5:.1f} {py - 5:.1f}")
+    draw.append("stroke none")
     draw.append("fill black font-size 18")
     title = f"osm_top placement by unit, die {die[2] - die[0]:,.0f} x {die[3] - die[1]:,.0f} um"
+    if clusters:
+        title += f", {len(clusters)} spare cell clusters (x)"
     draw.append(f"text 8 26 '{title}'")
 
     # render with ImageMagick
@@ -129,7 +143,7 @@ def main():
     result = subprocess.run(["magick", "-size", size, f"mvg:{mvg}", "-colors", "32", args.png], capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit("unit picture: rendering failed: " + result.stderr.strip())
-    print(f"unit picture: {len(parts)} components, {len(macros)} macros, wrote {args.png}")
+    print(f"unit picture: {len(parts)} components, {len(macros)} macros, {len(clusters)} spare clusters, wrote {args.png}")
 
 
 if __name__ == "__main__":
