@@ -36,7 +36,7 @@ endef
 
 .PHONY: views synth floorplan scan_swap global_place scan_stitch spares detail_place timing flow flow-ci equiv-ci \
     early-ci floorplan-check-ci clock_tree clock_repair global_route decap detail_route antenna_check antenna_eco \
-    fill antenna_final final_timing gds picture layout
+    fill antenna_final final_timing gds picture layout spare-selftest decap-selftest flow-selftest
 
 MACRO_VIEW_FILES = $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(VIEWS)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef \
     $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(VIEWS)/sky130_sram_1kbyte_1rw1r_8x1024_8.lib
@@ -160,3 +160,46 @@ floorplan-check-ci: detail_place
 	else \
 	    echo "check_floorplan: tests/cases/floorplan_spare_bad.def exempted its two spare flops and rejected the other two"; \
 	fi
+
+# The decap floor, the spare check of detailed placement and the spare exemption of the
+# constrained-pin check, each on a bad copy of its input database in a scratch folder: a global
+# route with every free site filled, the spares with one gate removed, and a functional flop
+# clocked from a spare tie net. Each stage must stop.
+CASE_BUILD = $(FLOW_BUILD)/cases
+
+spare-selftest: spares
+	@rm -rf $(CASE_BUILD)/spare && mkdir -p $(CASE_BUILD)/spare
+	@ln -s $(abspath $(VIEWS)) $(CASE_BUILD)/spare/views
+	@cp $(FLOW_BUILD)/spare_cells.txt $(CASE_BUILD)/spare/
+	@FLOW_BUILD=$(CASE_BUILD)/spare CASE_SOURCE=$(FLOW_BUILD) $(PNR_RUN) tests/cases/spare_removed.tcl \
+	    > $(CASE_BUILD)/spare/case.log 2>&1 || { tail -5 $(CASE_BUILD)/spare/case.log; exit 1; }
+	@grep "spare case:" $(CASE_BUILD)/spare/case.log
+	@if FLOW_BUILD=$(CASE_BUILD)/spare $(PNR_RUN) flow/detail_place.tcl > $(CASE_BUILD)/spare/detail_place.log 2>&1; then \
+	    echo "spare-selftest: the removed spare was not caught"; exit 1; \
+	fi
+	@grep -E "spare cells lost" $(CASE_BUILD)/spare/detail_place.log || { tail -5 $(CASE_BUILD)/spare/detail_place.log; \
+	    echo "spare-selftest: detailed placement failed without the spare miss"; exit 1; }
+	@echo "spare-selftest: the removed spare was caught"
+	@FLOW_BUILD=$(CASE_BUILD)/spare CASE_SOURCE=$(FLOW_BUILD) $(PNR_RUN) tests/cases/unclocked_flop.tcl \
+	    > $(CASE_BUILD)/spare/case_clock.log 2>&1 || { tail -5 $(CASE_BUILD)/spare/case_clock.log; exit 1; }
+	@grep "unclocked case:" $(CASE_BUILD)/spare/case_clock.log
+	@if FLOW_BUILD=$(CASE_BUILD)/spare $(PNR_RUN) flow/detail_place.tcl > $(CASE_BUILD)/spare/detail_place_clock.log 2>&1; then \
+	    echo "spare-selftest: the unclocked functional flop was not caught"; exit 1; \
+	fi
+	@grep -E "check_setup: [0-9]+ unconstrained or unclocked" $(CASE_BUILD)/spare/detail_place_clock.log \
+	    || { tail -5 $(CASE_BUILD)/spare/detail_place_clock.log; echo "spare-selftest: failed without the unclocked pin"; exit 1; }
+	@echo "spare-selftest: the unclocked functional flop was caught past the spare exemption"
+
+decap-selftest: global_route
+	@rm -rf $(CASE_BUILD)/decap && mkdir -p $(CASE_BUILD)/decap
+	@ln -s $(abspath $(VIEWS)) $(CASE_BUILD)/decap/views
+	@FLOW_BUILD=$(CASE_BUILD)/decap CASE_SOURCE=$(FLOW_BUILD) $(PNR_RUN) tests/cases/decap_full_rows.tcl \
+	    > $(CASE_BUILD)/decap/case.log 2>&1 || { tail -5 $(CASE_BUILD)/decap/case.log; exit 1; }
+	@if FLOW_BUILD=$(CASE_BUILD)/decap $(PNR_RUN) flow/decap.tcl > $(CASE_BUILD)/decap/decap.log 2>&1; then \
+	    echo "decap-selftest: the full rows were not caught"; exit 1; \
+	fi
+	@grep -E "under the .* nF required" $(CASE_BUILD)/decap/decap.log || { tail -5 $(CASE_BUILD)/decap/decap.log; \
+	    echo "decap-selftest: the decap stage failed without the capacitance miss"; exit 1; }
+	@echo "decap-selftest: the full rows were caught"
+
+flow-selftest: spare-selftest decap-selftest
