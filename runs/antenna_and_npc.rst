@@ -14,16 +14,16 @@ Sign-off reads the routed DEF with the kit's LEFs and the SRAM views that give
 each input a gate area of 0.06 um2. On the layout of commit cf58955 it found 9
 nets and 12 pins over the limit, all on met4 side area:
 
-================================================ ========= ========
-Pin                                              Ratio     Limit
-================================================ ========= ========
-``u_pool.g_bank[5].u_sram.u_macro/csb1``          11,679.2  3,486.7
-``u_pool.g_bank[5].u_sram.u_macro/csb0``, web0     6,464.4  3,486.7
-``u_pool._693_/B1``                                3,508.0  3,130.3
-``u_pool._633_/B1``                                3,428.9  3,130.3
-5 more pool multiplexer and SRAM address pins      3,367 to  3,130 to
-                                                   3,088     3,308
-================================================ ========= ========
+================================================ ============ ============
+Pin                                              Ratio        Limit
+================================================ ============ ============
+``u_pool.g_bank[5].u_sram.u_macro/csb1``         11,679.2     3,486.7
+``u_pool.g_bank[5].u_sram.u_macro/csb0``, web0   6,464.4      3,486.7
+``u_pool._693_/B1``                              3,508.0      3,130.3
+``u_pool._633_/B1``                              3,428.9      3,130.3
+5 more pool multiplexer and SRAM address pins    3,088 to     3,130 to
+                                                 3,367        3,308
+================================================ ============ ============
 
 The router's check on the same database gave the SRAM chip select a met4
 partial area ratio of 265 where sign-off gives 2,187, and passed every net, so
