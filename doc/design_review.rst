@@ -380,10 +380,11 @@ Review of the release 1.1 plan
        them unconnected the early sign-off failed ``constrained`` on 64 spare
        flops.
      - Whole sign-off and the release run on the 1.1 layout (run record
-       Release 1.1).
+       Release 1.1 sign-off).
    * - RV-5
      - CI ran 966 s at its last landing against 1,200 s.
      - moderate
      - Decap goes in after the stages that CI runs. The spares stage runs in
        CI's placement and adds under a second.
-     - CI time at the landing of release 1.1 (run record Release 1.1).
+     - CI on a clean clone after the release commit (run record Release 1.1
+       sign-off, section CI).

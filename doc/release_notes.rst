@@ -8,11 +8,12 @@ Release 1.1 adds to release 1.0 what a production block carries at hand-off.
 The RTL did not change. The layout adds decap cells and spare cells
 for metal-only changes, and both modes' constraints time the SRAMs with
 derates taken from the kit's standard cells (design review, section Hand-off
-review of release 1.0). The figures below are of the layout that the flow
-builds at commit f6f72fe, from the whole sign-off of ``make signoff`` there
-(SIGNOFF PASS, 30 checks passed, 4 not applicable) and its own checks (run
-record Release 1.1 layout). The release commit and its sign-off runs are
-recorded in the run record Release 1.1 sign-off.
+review of release 1.0). Release 1.1 is commit f785b6d and is signed off: at
+that commit the whole sign-off of ``make signoff`` from a clean clone and the
+release run ``signoff run --release`` both ended in SIGNOFF PASS, with
+nothing open (run record Release 1.1 sign-off). The clean clone rebuilt the
+same DEF and netlist as the working build at commit f6f72fe, from which the
+figures below come (run record Release 1.1 layout).
 
 What changed from 1.0
 ~~~~~~~~~~~~~~~~~~~~~

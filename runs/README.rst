@@ -128,6 +128,15 @@ in the records.
      - 0
      - 45.06% utilization
      - f6f72fe, SIGNOFF PASS
+   * - release_1_1
+     - whole sign-off, clean clone, and release run
+     - +0.44 (flow), +0.18 (sign-off)
+     - 0.00
+     - +0.12 (ff)
+     - 0
+     - 0
+     - 45.06% utilization
+     - f785b6d, SIGNOFF PASS in both runs
 
 Records:
 
@@ -156,6 +165,8 @@ Records:
   1.0 layout timed under them.
 - ``release_1_1_layout.rst``: the overflow at global route and its cause, the
   spare and decap cells, and the whole sign-off of the release 1.1 layout.
+- ``release_1_1.rst``: the two whole runs of release 1.1 at commit f785b6d,
+  the rebuild of its database from a clean clone, and CI.
 - ``signoff.csv``: the main figures, written by sign-off's ``--record`` (with
   ``--only`` it renews those groups' figures) and compared by its record
   check.
