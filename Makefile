@@ -13,7 +13,8 @@ include signoff.mk
 include handoff.mk
 
 # the checks that run at every landing
-CI_STEPS := lock sram-derates sram-derates-selftest model-check bench-signoff bufmgr-checks handoff-selftest flow-ci spare-selftest equiv-ci early-ci floorplan-check-ci
+CI_STEPS := lock sram-derates sram-derates-selftest model-check bench-signoff bufmgr-checks gating-checks \
+    gating-checks-selftest handoff-selftest flow-ci spare-selftest equiv-ci early-ci floorplan-check-ci
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

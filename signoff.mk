@@ -12,7 +12,8 @@ FINAL_NETLIST = $(FLOW_BUILD)/10_fill.v
 SCAN_CHAINS = $(FLOW_BUILD)/scan_chains.txt
 PYTHON_EXE ?= python3
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-OWN_CHECKS = lane-table clock-tree utilization netlist-reset scan-shift npc-pairs bufmgr-checks sram-derates spare-table
+OWN_CHECKS = lane-table clock-tree utilization netlist-reset scan-shift npc-pairs bufmgr-checks sram-derates spare-table \
+    gating-checks
 
 .PHONY: own-checks own-checks-selftest signoff lane-table-doc spare-table-doc sram-paths sram-derates-report $(OWN_CHECKS) \
     $(addsuffix -selftest,$(OWN_CHECKS))
@@ -216,6 +217,45 @@ bufmgr-checks-selftest:
 	@grep -m 1 "bufmgr_case2_link_bypass_stage2\]" $(OWN_BUILD)/bufmgr_case/sim/pacer_spread.log || \
 	    { echo "bufmgr-checks: the run failed without the case 2 check"; exit 1; }
 	@echo "bufmgr-checks: the missing link bypass was caught"
+
+# Clock gating: the pulses at every SRAM clock pin and gate output against the selects and enables,
+# in the gating bench (functional and shift mode) and in the workload run of the locked bench
+gating-checks:
+	@scripts/gating_checks.sh $(OWN_BUILD)/gating
+
+gating-checks-selftest:
+	@mkdir -p $(OWN_BUILD)/gating_case/rtl
+	@echo "gating-checks: the RTL edited by tests/cases/gating_enable_high.sed must fail"
+	@cp rtl/*.sv $(OWN_BUILD)/gating_case/rtl/
+	@sed -f tests/cases/gating_enable_high.sed rtl/osm_sram_32x512.sv > $(OWN_BUILD)/gating_case/rtl/osm_sram_32x512.sv
+	@if cmp -s rtl/osm_sram_32x512.sv $(OWN_BUILD)/gating_case/rtl/osm_sram_32x512.sv; then \
+	    echo "gating-checks: the case changed nothing in the RTL"; exit 1; \
+	fi
+	@if GATING_RUNS=unit scripts/gating_checks.sh $(OWN_BUILD)/gating_case/run $(OWN_BUILD)/gating_case/rtl > $(OWN_BUILD)/gating_case.log 2>&1; then \
+	    echo "gating-checks: the write gate held open was not caught"; exit 1; \
+	fi
+	@grep -m 2 "u_check_port0 [0-9]* mismatches in" $(OWN_BUILD)/gating_case.log || \
+	    { cat $(OWN_BUILD)/gating_case.log; echo "gating-checks: the run failed without a port 0 mismatch"; exit 1; }
+	@echo "gating-checks: the write gate held open was caught"
+
+# The two gating mutants that survived sign-off's draw, each in a copy of the RTL, must fail the
+# gating check in the workload run
+GATING_SURVIVORS = gating_flow_enable_high gating_flow_clock_inverted
+
+gating-checks-survivors:
+	@for case in $(GATING_SURVIVORS); do \
+	    mkdir -p $(OWN_BUILD)/$$case/rtl; cp rtl/*.sv $(OWN_BUILD)/$$case/rtl/; \
+	    sed -f tests/cases/$$case.sed rtl/osm_credit_state.sv > $(OWN_BUILD)/$$case/rtl/osm_credit_state.sv; \
+	    if cmp -s rtl/osm_credit_state.sv $(OWN_BUILD)/$$case/rtl/osm_credit_state.sv; then \
+	        echo "gating-checks: $$case changed nothing in the RTL"; exit 1; \
+	    fi; \
+	    if scripts/gating_checks.sh $(OWN_BUILD)/$$case/run $(OWN_BUILD)/$$case/rtl > $(OWN_BUILD)/$$case.log 2>&1; then \
+	        echo "gating-checks: $$case was not caught"; exit 1; \
+	    fi; \
+	    grep -m 1 "g_flow.*mismatches in" $(OWN_BUILD)/$$case.log || \
+	        { tail -5 $(OWN_BUILD)/$$case.log; echo "gating-checks: $$case failed without a flow mismatch"; exit 1; }; \
+	    echo "gating-checks: $$case was caught"; \
+	done
 
 # SRAM derates in both modes against the kit's standard-cell ratios
 sram-derates:

@@ -1,0 +1,108 @@
+#!/usr/bin/env bash
+# Clock gating checks: the gating bench (both SRAM wrappers and a gate, functional and shift mode)
+# and the workload run of the locked bench, each with tests/osm_gating_checks.sv bound in. Passes
+# when every checker reports, every cycle matched, and the shift mode passed the clock in every cycle.
+# Arguments: output folder, and optionally an RTL folder in place of rtl/ (for the bad-input cases).
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=${1:?output folder}
+rtl=${2:-rtl}
+mkdir -p "$out"
+
+build() {
+    local name=$1 top=$2
+    shift 2
+    verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+        -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -I"$rtl" -Itb/models -Itb \
+        --top-module "$top" --Mdir "$out/$name" -o bench "$@" > "$out/$name.build.log" 2>&1 \
+        || { tail -20 "$out/$name.build.log"; echo "gating-checks: $name build FAILED"; return 1; }
+}
+
+python3 - "$rtl" "$out" <<'PY' || exit 1
+import json, sys
+rtl, out = sys.argv[1:]
+design = json.load(open("design.json"))
+files = [name.replace("rtl/", rtl + "/", 1) for name in design["files"]]
+bench = []
+for name in design["bench"]["files"]:
+    if name == "tb/osm_tb.sv":
+        bench.append("tests/osm_gating_checks.sv")
+    bench.append(name)
+open(out + "/workload.files", "w").write("\n".join(files + bench) + "\n")
+models = [name for name in design["bench"]["files"] if name.startswith("tb/models/")]
+unit = [rtl + "/osm_clock_gate.sv", rtl + "/osm_sram_32x512.sv", rtl + "/osm_sram_8x1024.sv"]
+open(out + "/unit.files", "w").write("\n".join(models + unit + ["tests/osm_gating_checks.sv", "tests/osm_gating_tb.sv"]) + "\n")
+runs = [p for p in design["bench"]["plusargs"] if "+test=workload" in p.split()]
+if len(runs) != 1:
+    raise SystemExit("gating-checks: the design file has %d workload runs, not 1" % len(runs))
+open(out + "/workload.plusargs", "w").write(runs[0] + " +period_ns=%g\n" % design["clocks"][0]["period_ns"])
+PY
+
+# GATING_RUNS=unit runs the gating bench alone (for the bad-input case)
+runs=${GATING_RUNS:-unit workload}
+status=0
+build unit osm_gating_tb $(cat "$out/unit.files") || exit 1
+"$out/unit/bench" +verilator+seed+1 > "$out/unit.log" 2>&1 || { echo "gating-checks: the gating bench exited with an error"; status=1; }
+if [ "$runs" != unit ]; then
+    build workload osm_tb $(cat "$out/workload.files") || exit 1
+    "$out/workload/bench" $(cat "$out/workload.plusargs") > "$out/workload.log" 2>&1 || { echo "gating-checks: the workload run exited with an error"; status=1; }
+fi
+
+python3 - "$out" $runs <<'PY' || status=1
+import re, sys
+out = sys.argv[1]
+wanted = sys.argv[2:]
+# SRAM ports, gates and register groups that each run must report: the bench has two wrappers and one
+# gate; the design nine wrappers, 85 gates (18 SRAM ports, 3 pacer groups, 32 flows' credit state,
+# 32 FIFO words), and 35 register groups checked against reference enables (3 pacer, 32 flows)
+expected = {"unit": (4, 5, 0, "GATING BENCH DONE"), "workload": (18, 85, 35, "BENCH PASS")}
+line = re.compile(r"^GATING (\S+) (\S+) cycles (\d+) pulses (\d+) test_enable (\d+) mismatches (\d+)$")
+failed = False
+for run, (ports, gates, groups, done) in expected.items():
+    if run not in wanted:
+        print("gating-checks: %s: not run" % run)
+        continue
+    before = failed
+    failed = False
+    text = open("%s/%s.log" % (out, run)).read().splitlines()
+    rows = [line.match(t) for t in text if t.startswith("GATING ") and not t.startswith("GATING MISMATCH")
+            and not t.startswith("GATING BENCH")]
+    if None in rows:
+        print("gating-checks: %s: unparsed GATING line" % run)
+        failed = True
+        continue
+    counts = {"sram_port0": 0, "sram_port1": 0, "gate": 0, "group": 0}
+    for row in rows:
+        scope, what, cycles, pulses, tested, mismatches = row.groups()
+        counts[what if what in counts else "group"] += 1
+        if int(cycles) == 0:
+            print("gating-checks: %s: %s judged no cycle" % (run, scope))
+            failed = True
+        if int(mismatches):
+            print("gating-checks: %s: %s %s mismatches in %s cycles" % (run, scope, mismatches, cycles))
+            failed = True
+        if run == "unit" and (int(tested) == 0 or int(pulses) < int(tested)):
+            print("gating-checks: %s: %s: the shift mode was not seen to pass the clock" % (run, scope))
+            failed = True
+    if counts["sram_port0"] + counts["sram_port1"] != ports or counts["gate"] != gates or counts["group"] != groups:
+        print("gating-checks: %s: %d SRAM ports, %d gates and %d groups reported, not %d, %d and %d" % (
+            run, counts["sram_port0"] + counts["sram_port1"], counts["gate"], counts["group"], ports, gates, groups))
+        failed = True
+    if not any(t.startswith(done) for t in text) or any(re.search(r"%Error|%Fatal|BENCH FAIL|GATING BENCH ERROR", t) for t in text):
+        print("gating-checks: %s: no %s, or an error" % (run, done))
+        failed = True
+    tested = sum(int(r.group(5)) for r in rows)
+    print("gating-checks: %s: %d checkers, %d cycles judged, %d with the test enable high, %s" % (
+        run, len(rows), sum(int(r.group(3)) for r in rows), tested, "FAIL" if failed else "pass"))
+    failed = failed or before
+sys.exit(1 if failed else 0)
+PY
+
+if [ $status -eq 0 ]; then
+    echo "gating-checks: PASS"
+else
+    echo "gating-checks: FAIL"
+fi
+exit $status
