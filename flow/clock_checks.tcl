@@ -252,9 +252,15 @@ proc balance_sram_clocks {estimate {tolerance 0.05}} {
                 }
                 replace_cell $driver $best
             } elseif {$before < 0} {
+                # An early pin is delayed ahead of its clock gate, which drives the pin alone
+                set load $sram_pin
                 set box [[[db_inst $macro] findITerm clk$port] getBBox]
+                if {[string match "*dlclkp*" [get_property $driver ref_name]]} {
+                    set load [clock_pin $driver]
+                    set box [[db_inst $driver] getBBox]
+                }
                 set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-                set delay [insert_buffer -buffer_cell [lindex $delays 0] -load_pins $sram_pin -location $location \
+                set delay [insert_buffer -buffer_cell [lindex $delays 0] -load_pins $load -location $location \
                     -buffer_name sram_clock_delay -net_name sram_clock_delay]
                 set best ""
                 foreach cell $delays {

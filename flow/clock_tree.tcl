@@ -131,6 +131,15 @@ detailed_placement
 # Build the trees. The tree builder's own choice of cells and clusters gave the shortest core_clk
 # tree on this floorplan (2.7 ns at ss, against 3.0 to 4.5 ns with clusters of 24 to 30 sinks), so
 # only the skew is bounded.
+#
+# Each SRAM clock gate drives its pin alone from beside it, so its output net gets no tree of its own:
+# the gate stands in the tree where a leaf buffer would, and the builder counts its delay.
+source flow/clock_gates.tcl
+foreach macro [sram_macros] {
+    foreach port {0 1} {
+        [[[sram_gate_inst $macro $port] findITerm GCLK] getNet] setDoNotTouch 1
+    }
+}
 clock_tree_synthesis -max_skew 0.3
 set_propagated_clock [all_clocks]
 detailed_placement

@@ -16,6 +16,10 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# Each SRAM clock gate still stands beside its pin
+source flow/clock_gates.tcl
+check_sram_clock_gates 30.0
+
 # Check supplies: every pin joined and every cell on a fed rail
 set block [ord::get_db_block]
 set open 0

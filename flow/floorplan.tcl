@@ -180,7 +180,9 @@ odb::dbBox_create $region [expr {round(($middle - 120.0) * $dbu)}] [expr {round(
 set group [odb::dbGroup_create $region pool_read]
 set members 0
 foreach inst [$block getInsts] {
-    if {[string match "u_pool.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    # The SRAM clock gates stand beside their macros' pins instead
+    if {[string match "u_pool.*" [$inst getName]] && ![[$inst getMaster] isBlock] &&
+        ![string match "*.u_clk?_gate.u_gate" [$inst getName]]} {
         $group addInst $inst
         incr members
     }

@@ -1,6 +1,7 @@
 # Global placement
 
 source flow/setup.tcl
+source flow/clock_gates.tcl
 read_db $build/2_scan_swap.odb
 source $wire_values
 read_flow_constraints
@@ -25,10 +26,17 @@ set strips [list \
     [create_blockage -region [list [expr {[$read_box xMax] / double($dbu)}] $strip_bottom \
         [expr {[$core xMax] / double($dbu)}] $strip_top] -max_density 40]]
 
+# Each SRAM port's clock gate beside its pin, held there while the rest is placed (10 um: the
+# floorplan's halo)
+set sram_gates [place_sram_clock_gates 10.0]
+
 global_placement -timing_driven -density 0.55 -random_seed 1
 
 foreach strip $strips {
     odb::dbBlockage_destroy $strip
+}
+foreach gate $sram_gates {
+    $gate setPlacementStatus PLACED
 }
 
 # Join the supplies of cells that placement added

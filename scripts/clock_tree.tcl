@@ -105,6 +105,61 @@ puts $out "Earliest and latest sinks"
 foreach line $extremes {
     puts $out $line
 }
+# The SRAM clock gates: arrival at each gate's clock pin and at the macro pin that it drives, and the
+# tree's stages from the core_clk port to the gate. The stages of a cell are counted once.
+array set stages {}
+proc tree_stages {pin} {
+    global stages
+    set count 0
+    set cells {}
+    while 1 {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] == 0} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {[info exists stages($name)]} {
+            return [list [expr {$count + [lindex $stages($name) 0]}] [concat $cells [lindex $stages($name) 1]]]
+        }
+        lappend cells [get_property $cell ref_name]
+        incr count
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $pin] != 1} {
+            error "clock tree: $name on the clock path has [llength $pin] inputs"
+        }
+    }
+    return [list $count $cells]
+}
+puts $out ""
+puts $out "SRAM clock gates of core_clk: arrival at the gate's clock pin and at the macro pin, tree stages above the gate"
+puts $out [format "%-34s %4s %8s %8s %8s %7s" macro pin gate_clk macro gate stages]
+set gate_latest 0.0
+foreach macro [sram_cells] {
+    foreach port {0 1} {
+        set sram_pin [get_pins [get_full_name $macro]/clk$port]
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $sram_pin] -filter "direction == output"]]
+        if {![string match "*dlclkp*" [get_property $driver ref_name]]} {
+            error "clock tree: [get_full_name $sram_pin] is driven by [get_property $driver ref_name], not by its clock gate"
+        }
+        set gate_clk [late_arrival [clock_pin $driver]]
+        set at_pin [late_arrival $sram_pin]
+        set gate_latest [expr {max($gate_latest, $gate_clk)}]
+        lassign [tree_stages [clock_pin $driver]] count cells
+        puts $out [format "%-34s clk%d %8.3f %8.3f %8.3f %7d" [string map {.u_macro ""} [get_full_name $macro]] \
+            $port $gate_clk $at_pin [expr {$at_pin - $gate_clk}] $count]
+    }
+}
+puts $out [format "latest arrival at an SRAM gate's clock pin: %.3f ns" $gate_latest]
+set tree_cells {}
+foreach cell [get_cells -hierarchical *] {
+    set master [get_property $cell ref_name]
+    if {[regexp {__(clkbuf|clkinv|clkdlybuf4s[0-9]+|sdlclkp)_[0-9]+$} $master]} {
+        dict incr tree_cells $master
+    }
+}
+puts $out "clock cells of the design (all clocks, gates included): [join [lmap {master count} $tree_cells {format "%s %d" [string map {sky130_fd_sc_hd__ ""} $master] $count}] {, }]"
+puts $out ""
 puts $out [expr {$failed ? "clock tree $corner: FAIL, $failed clocks miss" : "clock tree $corner: PASS"}]
 close $out
 puts [exec cat $table_file]
