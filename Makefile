@@ -4,7 +4,7 @@ SHELL := /bin/bash
 BUILD := build
 SIGNOFF_CONFIG := signoff/osm_top.toml
 
-.PHONY: all ci lock bench-signoff model model-check vectors
+.PHONY: all ci lock bench-signoff model model-check vectors activity
 
 all: ci
 
@@ -26,6 +26,10 @@ lock:
 # run the testbench as sign-off runs it
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench
+
+# SRAM port and register-group enable rates in the workload run, for the power report
+activity:
+	scripts/activity.sh $(BUILD)/activity/rtl
 
 # model-check the protocols (outside CI)
 model:

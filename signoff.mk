@@ -15,7 +15,8 @@ OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OWN_CHECKS = lane-table clock-tree utilization netlist-reset scan-shift npc-pairs bufmgr-checks sram-derates spare-table \
     gating-checks
 
-.PHONY: own-checks own-checks-selftest signoff lane-table-doc spare-table-doc sram-paths sram-derates-report $(OWN_CHECKS) \
+.PHONY: own-checks own-checks-selftest signoff lane-table-doc spare-table-doc sram-paths sram-budget-doc sram-derates-report \
+    gating-checks-survivors $(OWN_CHECKS) \
     $(addsuffix -selftest,$(OWN_CHECKS))
 
 # Run each target of $(1) in turn, count the results and fail if any failed
@@ -273,6 +274,10 @@ sram-derates-selftest:
 # Regenerate the derate report from the installed kit
 sram-derates-report:
 	python3 scripts/sram_derates.py constraints/sram_derates.txt
+
+# Write the access budget tables of the integration notes from the SRAM path reports
+sram-budget-doc: sram-paths
+	python3 scripts/sram_budget_tables.py $(OWN_BUILD)/sram_paths_ss.rpt $(OWN_BUILD)/sram_paths_ff.rpt doc/integration.rst
 
 # SRAM path slacks and access budget on the final layout, with the sign-off extraction
 SRAM_SPEF_DIR ?= build/signoff/full/parasitics

@@ -388,3 +388,71 @@ Review of the release 1.1 plan
        CI's placement and adds under a second.
      - CI on a clean clone after the release commit (run record Release 1.1
        sign-off, section CI).
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan for release 1.2 (clock gating of the SRAM ports and of idle register
+groups, power goal 85 mW) was reviewed for faults in ordinary operation, at
+limits and mode changes, and against the budgets. Each finding, its failing
+case, the fix in the release and the run that covers it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - RV-6
+     - Release 1.1's tree reached 3.377 ns at ss at the row 2 write clock
+       pins. A gate of 0.35 to 0.37 ns added below that leaf gives about
+       3.73 ns, over the 3.5 ns insertion target, and a gate with a single
+       sink cannot be a branch point.
+     - serious
+     - Each SRAM gate drives its macro pin alone, with no buffer below it,
+       and the tree builder takes the gate as a leaf and counts its delay.
+       The flow marks the gate's output net so that no tree is built below
+       it, and delays an early pin ahead of its gate.
+     - Clock-tree check on the 1.2 layout (run record Release 1.2 layout):
+       latest gate clock pin 2.495 ns, insertion 2.829 ns and skew 0.393 ns
+       at ss; each gate's arrival and stages printed.
+   * - RV-7
+     - With the macros mirrored, ``clk0`` is on the west edge near the north
+       corner. A port 0 gate placed by the bottom edge would drive the pin
+       through 0.4 to 0.8 mm of wire: 0.6 to 1.1 ns late and a slew of 0.5
+       to 1.2 ns at ss.
+     - serious
+     - The flow places each gate by its pin's name, on the edge that holds
+       the pin, just outside the 10 um halo, holds it through global
+       placement and stops if it ends over 30 um from the pin. The pool
+       gates are kept out of the pool read region, whose legalization had
+       pulled them up to 2 mm away in a first trial.
+     - Detailed placement stage of the 1.2 flow (all 18 gates within 30 um);
+       clock-tree check (gate to pin 0.31 to 0.39 ns at ss).
+   * - RV-8
+     - Each cell costs two link writes and two link reads, so at full line
+       load a link port is selected in about 0.43 of the cycles, not under a
+       third.
+     - moderate
+     - All activities are measured as one set in the workload run before the
+       RTL change (pool ports 0.116 to 0.121, link ports 0.185 to 0.193,
+       descriptor ports 0.370 and 0.425), the saving is estimated from them,
+       and the specification's section Power allows about 2.2 mW for full
+       line load.
+     - Run record Power report of release 1.1; sign-off's power group on the
+       1.2 layout.
+   * - RV-9
+     - A mutant that holds a gate's enable high changes power only, so the
+       locked port-level bench lets it survive.
+     - moderate
+     - A gating check in files of its own compares each gate's pulses with
+       the port's select or a reference enable in every cycle of the
+       workload, and the test enable in a gating bench in both modes. The
+       two gating mutants that survived sign-off's draw are each caught by
+       it.
+     - ``make gating-checks``, ``make gating-checks-selftest`` (write gate
+       held open) and ``make gating-checks-survivors`` (flow 3's enable held
+       high; flow 24's gate clock inverted).

@@ -9,14 +9,15 @@ is one flat level in the sky130 high-density library, 3,571.44 by 1,787.04 um,
 and every signal pin is on its south edge, facing the framer, the aggregator
 and the fabric.
 
-Release 1.1 is the RTL of release 1.0 in a layout that adds decap cells and
-spare cells for metal-only changes, timed with SRAM derates taken from the
-kit's standard cells (design review, section Hand-off review of release 1.0).
-The figures below are of the layout that the flow builds at commit f6f72fe, and
-each names the run that made it: the whole sign-off of ``make signoff`` at
-commit f6f72fe, sign-off's groups run with ``--only`` on the same layout, the
-flow's final timing, or the own checks of ``make own-checks``. The release
-notes say how release 1.1 was signed off and how release 1.0 is rebuilt.
+Release 1.2 gates the clocks of the nine SRAMs' ports and of four idle
+register groups, which takes the power in the workload from 113.2 to 67.3 mW
+at tt, and keeps the function, the ports, the floorplan, the spare cells, the
+decap and every target of release 1.1 (specification, section Power). The
+figures below are of the layout that the flow builds at commit fd02790, and
+each names the run that made it: the whole sign-off at commit fd02790,
+sign-off's groups run with ``--only`` on the same layout, the flow's final
+timing, or the own checks of ``make own-checks``. The release notes say how
+release 1.2 was signed off and how releases 1.1 and 1.0 are rebuilt.
 
 The behaviour at the ports and the registers is given in the interface
 document. A ``CTRL`` write with flush gets ERROR while the flow is enabled or
@@ -84,7 +85,7 @@ for every port with a budget, a setup and a hold arc at an input or a
 clock-to-output arc at an output. The scan outputs are held at 0 in the
 functional mode, so the functional views give them no arc.
 ``make handoff-selftest`` shows the check failing on the bad views in
-``tests/cases/views_bad.*``. On the layout of commit f6f72fe every view
+``tests/cases/views_bad.*``. On the layout of commit fd02790 every view
 passed it.
 
 Port timing of the views
@@ -95,9 +96,9 @@ that only instantiates it, against the same ports of the routed design with
 its SPEF. Both sessions set the budgets of the client bus and the AHB-Lite
 port against the clock pin, because a view has no clock tree in which to find
 a reference register. Their slacks are therefore not sign-off figures, and
-the hold slacks of ``cli_data`` at every corner and of ``hwdata`` at tt and
-ff are negative there for that reason. The table gives some of the figures of
-the layout of commit f6f72fe, in ns.
+the hold slacks of ``cli_data`` at every corner and of ``hwdata`` at ff are
+negative there for that reason. The table gives some of the figures of the
+layout of commit fd02790, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -111,57 +112,57 @@ the layout of commit f6f72fe, in ns.
      - ff, view
    * - ``cli_data[0]``
      - hold slack
-     - -1.705
-     - -1.705
-     - -0.724
-     - -0.724
+     - -0.731
+     - -0.731
+     - -0.397
+     - -0.397
    * - ``cli_ready``
      - late arrival
-     - 4.824
-     - 4.824
-     - 1.732
-     - 1.732
+     - 4.313
+     - 4.316
+     - 1.498
+     - 1.499
    * - ``hwdata[0]``
      - setup slack
-     - 7.682
-     - 7.682
-     - 8.271
-     - 8.271
+     - 7.482
+     - 7.482
+     - 8.211
+     - 8.211
    * - ``hrdata[0]``
      - early arrival
-     - 2.405
-     - 2.403
-     - 0.804
-     - 0.804
+     - 2.043
+     - 2.041
+     - 0.702
+     - 0.702
    * - ``fr_slot``
      - hold slack
-     - 1.503
-     - 1.503
-     - 1.062
-     - 1.062
+     - 1.923
+     - 1.923
+     - 1.227
+     - 1.227
    * - ``tx_ctl[3]``
      - late arrival
-     - 2.219
-     - 2.220
-     - 0.806
-     - 0.806
+     - 1.878
+     - 1.879
+     - 0.675
+     - 0.675
    * - ``tx_ctl[3]``
      - setup slack
-     - 0.205
-     - 0.089
-     - 0.248
-     - 0.202
+     - 0.191
+     - 0.108
+     - 0.243
+     - 0.210
    * - ``tx_ctl[3]``
      - hold slack
-     - 0.306
-     - 0.189
-     - 0.446
-     - 0.400
+     - 0.327
+     - 0.244
+     - 0.453
+     - 0.420
 
 Every arc of the inputs, the client bus and the AHB-Lite port agrees within
 5 ps. The lane outputs (``tx_data``, ``tx_ctl``) agree in arrival within
-2 ps, but the view gives their setup and hold slacks about 0.12 ns lower at
-ss, 0.07 ns at tt and 0.05 ns at ff. The lane flops and ``tx_fclk`` share the
+2 ps, but the view gives their setup and hold slacks about 0.08 ns lower at
+ss, 0.05 ns at tt and 0.03 ns at ff. The lane flops and ``tx_fclk`` share the
 clock path up to the lane's leaf buffer, and a view cannot credit that shared
 path. The lane window at the pins is therefore given by the lane table, not by
 the views. The shift views are checked for their pins and arcs only.
@@ -172,7 +173,7 @@ Outline and pins
 The die is 3,571.44 by 1,787.04 um, 2:1 with its long side south. The
 standard-cell rows start 10.12 um inside the west and east edges and 5.44 um
 inside the south and north edges, which gives a core of 3,551.2 by
-1,776.16 um at 45.06% utilization (own utilization check, with the spare
+1,776.16 um at 45.08% utilization (own utilization check, with the spare
 cells counted and decap, taps and fill left out).
 
 All 198 signal pins are on met2 on the south edge, in the frozen order west
@@ -225,7 +226,7 @@ met2 track grid, so a pitch of 10.0 um appears as 9.66 or 10.12 um.
      - 3,419.87 to 3,452.99
      - 11.04
 
-The positions are those of the routed DEF of commit f6f72fe, unchanged from
+The positions are those of the routed DEF of commit fd02790, unchanged from
 release 1.0, and the
 floorplan check of every landing holds the side, the layer and the order. The
 supply pins are described under Power.
@@ -251,41 +252,45 @@ four forwarded clocks.
      - 12.0 ns
      - 0.36 ns
      - skew 0.6 ns, insertion 3.5 ns
-     - 0.404 ns, 3.377 ns
+     - 0.393 ns, 2.829 ns
    * - ``lclk``
      - framer, 78.125 MHz
      - 12.8 ns
      - 0.384 ns
      - skew 0.5 ns, insertion 3.0 ns
-     - 0.100 ns, 1.362 ns
+     - 0.080 ns, 1.144 ns
    * - ``hclk``
      - fabric, 50 MHz
      - 20.0 ns
      - 0.6 ns
      - none stated
-     - 0.045 ns, 1.306 ns
+     - 0.042 ns, 1.054 ns
    * - ``tx_fclk[3:0]``
      - generated in the block from ``lclk``
      - 12.8 ns
      - 0.384 ns
      - within 1.5 ns of one another
-     - 0.020 ns apart
+     - 0.025 ns apart
 
 Hold uncertainty is 0.05 ns on every clock. The tree figures come from the
 own clock tree check and the ``tx_fclk`` spread from the own lane table
-(``make own-checks``), both of the layout of commit f6f72fe. At ff the
-``core_clk`` tree has a skew of 0.147 ns and an insertion delay of 1.276 ns.
+(``make own-checks``), both of the layout of commit fd02790. At ff the
+``core_clk`` tree has a skew of 0.140 ns and an insertion delay of 1.038 ns.
 The ``core_clk`` figures include the SRAM clock pins. Sign-off limits the skew
-at the ``core_clk`` port registers to 0.5 ns, and the whole sign-off at
-commit f6f72fe found 0.073 ns at ss. The ``core_clk`` insertion delay is 0.39 ns
-longer than in release 1.0, because the tree builder built a deeper tree of
-inverters (13 levels, 738 cells, against 11 levels and 1,091 cells) for the
-changed placement. It stays 0.12 ns inside its target at ss.
+at the ``core_clk`` port registers to 0.5 ns (see the release's sign-off
+record for its figure). The ``core_clk`` insertion delay is 0.55 ns shorter
+than in release 1.1 (3.377 ns), because each SRAM clock pin is now driven by
+its clock gate, which stands beside the pin as a leaf of the tree.
 
-The 32 word registers of the FIFO between the core and the lanes each have an
-integrated clock gate (``sky130_fd_sc_hd__sdlclkp``) on ``core_clk``, and
-synthesis added two more on ``hclk`` in the AHB-Lite slave. The test enable of
-every gate is ``scan_en``, so every gated clock runs while the chains shift.
+``core_clk`` has 85 integrated clock gates (``sky130_fd_sc_hd__sdlclkp``) in
+the RTL: one on each of the 18 SRAM ports, enabled by the port's select; one
+on each of three register groups of the pacer and one on each flow's credit
+state, enabled by the group's write condition; and the 32 word registers of
+the FIFO between the core and the lanes. Synthesis added two more on ``hclk``
+in the AHB-Lite slave. The test enable of every gate is ``scan_en``, so every
+gated clock runs while the chains shift, and the SRAMs then see a free clock.
+In the functional mode each SRAM port is clocked only in the cycles in which
+it is selected, which gives the same accesses (specification, section Power).
 The block divides no clock.
 
 Each ``tx_fclk[i]`` is ``lclk`` passed through a delay cell and an output cell
@@ -315,23 +320,23 @@ this leaves at least 5.8 ns of setup and 5.8 ns of hold at the block's pins.
      - ff, minimum RC
    * - Lane data and control minus ``tx_fclk``, all lanes
      - -0.6 to +0.6 ns
-     - -0.170 to -0.075 ns
-     - -0.077 to -0.064 ns
+     - -0.173 to -0.085 ns
+     - -0.079 to -0.065 ns
    * - Spread of the four ``tx_fclk``
      - at most 1.5 ns
-     - 0.020 ns
-     - 0.008 ns
+     - 0.025 ns
+     - 0.014 ns
    * - Worst setup and hold slack of the lane outputs
      - at least 0
-     - +0.18 ns, +0.27 ns
+     - +0.19 ns, +0.27 ns
      - +0.24 ns, +0.43 ns
 
 The first two rows come from the own lane table, which lists every lane at
 both corners, and the last from the flow's final timing, both of the layout
-of commit f6f72fe. The negative offsets mean that the data changes slightly
+of commit fd02790. The negative offsets mean that the data changes slightly
 before its clock edge at the pins. In sign-off's slack group on the same
 layout the worst functional setup of the block is a lane output
-(``tx_data[2]``, +0.184 ns at ss).
+(``tx_ctl[3]``, +0.195 ns at ss).
 
 The window holds at the block's pins only. Skew between a lane's ten wires on
 the way to the framer adds to it, so route each lane as one matched group. The
@@ -424,21 +429,21 @@ In both modes the constraints drive every input from a
 to 1.5 ns.
 
 The mean register arrivals below are from the flow's final clock report of the
-layout of commit f6f72fe. The stand-alone constraints of the hand-off set each
+layout of commit fd02790. The stand-alone constraints of the hand-off set each
 budget against a named reference register, so a timer takes that register's
 arrival at each corner.
 
 ========== ======== ========
 Clock      ss       ff
 ========== ======== ========
-core_clk   3.287 ns 1.244 ns
-lclk       1.342 ns 0.528 ns
-hclk       1.285 ns 0.467 ns
+core_clk   2.658 ns 0.989 ns
+lclk       1.129 ns 0.452 ns
+hclk       1.033 ns 0.390 ns
 ========== ======== ========
 
-At ss, for example, a client input may change no earlier than 3.287 ns after
+At ss, for example, a client input may change no earlier than 2.658 ns after
 the ``core_clk`` edge at the pin, and must arrive no later than
-3.287 + 4.8 = 8.087 ns after it.
+2.658 + 4.8 = 7.458 ns after it.
 
 Resets
 ------
@@ -515,15 +520,17 @@ it stays at 0 in the functional mode. In the functional mode, tie
 ``test_mode`` and ``scan_en`` low.
 
 Sign-off's slack group found the shift mode with a worst setup slack of
-+2.039 ns at ss and a worst hold slack of +0.118 ns at ff. The own scan shift
++2.181 ns at ss and a worst hold slack of +0.132 ns at ff. The own scan shift
 simulation of the final netlist (``make own-checks``) shifts through every
-chain, and it passed on the layout of commit f6f72fe. No test patterns are
+chain, and it passed on the layout of commit fd02790. Every clock gate passes
+the clock while ``scan_en`` is 1, so the SRAMs see a free clock while the
+chains shift, as in release 1.1. No test patterns are
 delivered with the block.
 
 Spare cells
 -----------
 
-The block holds 34 clusters of spare gates and flip-flops for a metal-only
+The block holds 35 clusters of spare gates and flip-flops for a metal-only
 change. The spare cell table lists every cluster with its position, its clock
 domain and its cells, and the specification (section Spare cells) gives the
 mix and the reach. Every spare cell has its inputs on a tie net of its
@@ -575,16 +582,21 @@ The specification limits the static IR drop to 3% per rail, taking 3 mW for
 each SRAM. The limit covers the whole path from the chip's supply to the
 block's cells, because the chip's drop and the block's drop add. The block's
 share is its own measured drop with the supplies held at the met5 pins. The
-whole sign-off at commit f6f72fe found 0.061% on ``VDD`` (1.09 mV) and 0.060%
-on ``VSS`` (1.08 mV), which leaves 2.939% on ``VDD`` and 2.940% on ``VSS`` for
+whole sign-off at commit fd02790 found 0.039% on ``VDD`` (0.69 mV) and 0.028%
+on ``VSS`` (0.51 mV), which leaves 2.961% on ``VDD`` and 2.972% on ``VSS`` for
 the chip. The block's
 analysis held every pin shape at the supply over its whole length, so you
 must count in the chip's share the drop along the 3.55 mm straps from the
 points where you feed them.
 
-Sign-off's power group on the layout of commit f6f72fe estimated the power at
-113.2 mW at tt in the workload run, of which 65.6 mW is in the nine SRAMs.
-The 44,779 decap cells hold about 2.1 nF between the rails in alternate rows
+Sign-off's power group on the layout of commit fd02790 estimated the power at
+67.3 mW at tt in the workload run, of which 33.4 mW is in the nine SRAMs
+(27 mW of it the 3 mW that the limits add to each). Release 1.1 drew 113.2 mW;
+the clock gates of release 1.2 take the difference (specification, section
+Power). The power follows the traffic: an SRAM port's clock pin costs 2.30 mW
+(512x32) or 1.56 mW (8x1024) at full select and nothing when idle, so a
+workload that selects the ports more often draws more, about 2.2 mW more at
+full line load. The 44,770 decap cells hold about 2.1 nF between the rails in alternate rows
 of the logic band (specification, Decoupling capacitance). The kit's Liberty
 gives them almost no leakage (0.15 uW in all at tt), so the figure does not
 include the leakage of their gate oxide.
@@ -645,15 +657,15 @@ are those of the floorplan table under Keep-outs.
 ====== ========== ========== ========== ==========
 Macro  Latest, ss Latest, ff Slack, ss  Slack, ff
 ====== ========== ========== ========== ==========
-P0           2.61       4.79      +1.58      +3.67
-P1           2.80       4.75      +1.75      +3.75
-P2           3.16       4.95      +2.04      +3.84
-P3           2.78       4.86      +1.74      +3.78
-P4           2.96       4.80      +1.94      +3.79
-P5           2.86       4.82      +1.84      +3.81
-L0           3.44       5.05      +2.48      +4.09
-L1           3.65       5.05      +2.69      +4.09
-D            3.26       4.94      +2.20      +3.90
+P0           2.67       4.73      +1.59      +3.65
+P1           2.95       4.83      +1.93      +3.77
+P2           3.36       5.04      +2.37      +4.00
+P3           2.88       4.78      +1.82      +3.73
+P4           2.66       4.80      +1.68      +3.73
+P5           2.79       4.79      +1.75      +3.77
+L0           3.66       5.05      +2.72      +4.12
+L1           3.05       4.91      +2.01      +3.85
+D            2.80       4.84      +1.78      +3.82
 ====== ========== ========== ========== ==========
 
 The second table gives the setup and hold times that the block leaves each
@@ -664,28 +676,31 @@ characterized view whose setup and hold times stay within these is met.
 ====== ==== ========== ========= ========== =========
 Macro  Port Setup, ss  Hold, ss  Setup, ff  Hold, ff
 ====== ==== ========== ========= ========== =========
-P0     0          6.66      1.54       9.88      0.55
-P0     1          7.98      1.32      10.41      0.44
-P1     0          6.76      1.48       9.93      0.52
-P1     1          8.64      1.06      10.65      0.32
-P2     0          6.43      1.86       9.82      0.58
-P2     1          7.29      1.33      10.21      0.46
-P3     0          6.82      1.48       9.98      0.53
-P3     1          7.16      1.36      10.09      0.50
-P4     0          6.18      1.50       9.79      0.51
-P4     1          7.81      1.35      10.35      0.45
-P5     0          5.83      2.03       9.60      0.66
-P5     1          8.09      1.28      10.38      0.47
-L0     0          3.22      1.01       9.08      0.28
-L0     1          3.57      1.99       9.02      0.59
-L1     0          2.34      1.66       8.77      0.54
-L1     1          3.24      2.26       8.90      0.69
-D      0          2.40      1.95       8.62      0.63
-D      1          2.58      1.82       8.72      0.58
+P0     0         6.01      1.15       9.74      0.40
+P0     1         7.51      1.63      10.30      0.51
+P1     0         7.50      1.10      10.21      0.37
+P1     1         8.66      1.23      10.71      0.38
+P2     0         6.26      1.53       9.75      0.51
+P2     1         7.01      1.85       9.97      0.62
+P3     0         5.61      1.65       9.64      0.53
+P3     1         5.63      1.88       9.65      0.61
+P4     0         6.34      1.12       9.83      0.39
+P4     1         8.19      1.17      10.54      0.41
+P5     0         5.22      1.35       9.41      0.42
+P5     1         7.32      1.58      10.10      0.52
+L0     0         3.50      1.40       9.19      0.41
+L0     1         4.26      2.03       9.20      0.65
+L1     0         2.88      1.36       8.91      0.47
+L1     1         4.39      1.91       9.24      0.60
+D      0         3.56      1.59       9.17      0.55
+D      1         2.65      1.41       8.85      0.47
 ====== ==== ========== ========= ========== =========
 
 Both tables come from ``make sram-paths`` on sign-off's extraction of the
-layout of commit f6f72fe, in the functional mode. Other SRAM figures of
+layout of commit fd02790, in the functional mode, and are written into this
+section by ``scripts/sram_budget_tables.py``. Each macro pin is clocked
+through its clock gate, so the times are measured at the macro's own clock
+pin, after the gate. Other SRAM figures of
 that layout:
 
 .. list-table::
@@ -695,15 +710,15 @@ that layout:
    * - Figure
      - Value and run
    * - Power of the SRAMs
-     - 65.6 mW at tt, sign-off's power group
+     - 33.4 mW at tt, sign-off's power group, with 3 mW a macro from the limits
 
 The worst slacks of the design do not pass through an SRAM. In sign-off's
-slack group on the layout of commit f6f72fe the worst functional setup is a
-lane output (``tx_data[2]``, +0.184 ns at ss). The worst register-to-register
-setup is the pacer's accumulator (``u_pacer.count_now`` to ``u_pacer.acc``,
-+0.568 ns at ss), and the worst hold is the removal check at
-``u_lane.late_slots``, whose reset comes from ``u_event_rst.sync``
-(+0.116 ns at ff).
+slack group on the layout of commit fd02790 the worst functional setup is a
+lane output (``tx_ctl[3]``, +0.195 ns at ss). The worst register-to-register
+setup is a flow's credit state (``u_ingress.u_rx.discard_flow`` to
+``u_ingress.u_state.g_flow[23].claims_q``, +0.375 ns at ss), and the worst
+hold is the removal check at ``u_ahb.addr_q``, whose reset comes from
+``u_fab_rst.sync`` (+0.121 ns at ff).
 
 Known limits
 ------------
@@ -726,7 +741,7 @@ These points are open in this release. None of them fails a sign-off check.
 - After a cut period the rate controller keeps the demand of the discarded
   pass for one pass (specification, section Period catch-up). No run starts a
   flow before the rate pass of a cut first period after a core reset.
-- The whole sign-off at commit f6f72fe found no DRC violation of 236 rules
+- The whole sign-off at commit fd02790 found no DRC violation of 236 rules
   and a clean LVS, but its DRC did not check density and its LVS treated the
   SRAMs as black boxes, so the chip's density check must cover the block.
 - The SRAMs are timed with their typical view under derates taken from the
@@ -738,8 +753,15 @@ These points are open in this release. None of them fails a sign-off check.
   own check passed nets that sign-off fails.
 - The shift views are checked for their pins and arcs only, the reference
   registers of the stand-alone SDC are chosen at ss, and the lane arcs of the
-  functional views are about 0.12 ns pessimistic (section Views).
+  functional views are about 0.08 ns pessimistic at ss (section Views).
 - The duty cycle of ``tx_fclk`` at the pins was not measured, and the IR drop
   was not analysed with the SRAMs at their estimated power.
 - No constraint mode covers the capture cycle of scan test, with
   ``test_mode`` at 1 and ``scan_en`` at 0.
+- The clock gates' pulses are checked against the port selects and the
+  groups' enables by ``make gating-checks``, outside sign-off, because
+  sign-off's bench refuses a bind into the design. Two mutants of the gating
+  logic survive sign-off's draw; the gating check catches both.
+- The power goal is measured on the bench's workload only, which selects a
+  link port in about 0.19 of the cycles; full line load selects it in about
+  0.43.

@@ -1,6 +1,145 @@
 Cuxhaven-OSM release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 recovers power after release 1.1 by clock gating, with the
+testbench of release 1.1 locked and every target of release 1.1 kept
+(specification, section Power; design review, section Review of the release
+1.2 plan). It is the commit that carries these notes; the run record Release
+1.2 sign-off names it and gives its two whole runs. Its figures come from the
+layout that the flow builds at commit fd02790, whose RTL is that of commit
+da95dca (run record Release 1.2 layout).
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- Each of the 18 SRAM ports is clocked through its own clock gate
+  (``osm_clock_gate``, the kit's ``sdlclkp``), enabled by the port's select,
+  with ``scan_en`` as the test enable. Each gate stands beside the macro pin
+  that it drives and is a leaf of the ``core_clk`` tree.
+- Four idle register groups have a clock gate each on their existing enable:
+  the pacer's accumulators, its current and next counts, its staged counts,
+  and each flow's credit state (32 gates). The event counters stay free.
+- The RTL changed only for these gates, each for a line of the power report
+  of release 1.1 (run records Power report of release 1.1 and Release 1.2
+  layout), and is frozen again at commit da95dca.
+- ``make gating-checks`` compares every gate's pulses with the port selects
+  and reference enables in every cycle of the workload, and in a gating bench
+  in both modes. It runs in CI, with a held-open write gate as its bad input,
+  and catches the two gating mutants that survived sign-off's draw.
+- The flow places each SRAM gate by its pin's name and keeps it out of the
+  pool read region; the tree builder takes it as a leaf. ``core_clk``
+  insertion fell from 3.377 to 2.829 ns at ss.
+- The project's sign-off configuration has the goal ``power_mw`` at most
+  85 mW. ``runs/signoff.csv`` was recorded again from the 1.2 layout.
+- The integration notes' SRAM access budget is written from the new layout by
+  ``scripts/sram_budget_tables.py``; the lane and spare tables are generated
+  again.
+
+Power, before and after
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At tt in the workload run, from sign-off's power group:
+
+======================================== ========= =========
+Class                                    1.1, mW   1.2, mW
+======================================== ========= =========
+SRAM clock pins (Liberty)                38.50     6.29
+SRAMs' own power from the limits         27.00     27.00
+Flip-flops                               26.52     17.21
+Clock trees and gates                    16.14     11.60
+Other logic                              4.92      5.08
+Leakage                                  0.14      0.14
+Total                                    113.22    67.32
+======================================== ========= =========
+
+The estimate made before the change was 70.1 mW. The SRAM gating saved
+32.21 mW as estimated; the register groups saved 9.34 mW against 10.94 mW
+estimated, and the trees 4.54 mW that the estimate left out.
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+From the whole sign-off of the layout of commit fd02790 and the own checks
+of the same layout (run record Release 1.2 layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Target
+     - Required
+     - Measured
+   * - Power in the workload run, tt
+     - at most 85 mW (project goal)
+     - 67.32 mW
+   * - Setup and hold, both modes, ss, tt and ff
+     - at least 0
+     - func +0.195 ns setup (ss), +0.121 ns hold (ff), shift +2.181 ns
+       setup (ss), +0.132 ns hold (ff), TNS 0
+   * - ``core_clk`` tree at ss, SRAM pins among the sinks
+     - skew 0.6 ns, insertion 3.5 ns
+     - 0.393 ns, 2.829 ns
+   * - ``lclk`` tree at ss
+     - skew 0.5 ns, insertion 3.0 ns
+     - 0.080 ns, 1.144 ns
+   * - ``tx_fclk[3:0]`` against one another
+     - within 1.5 ns
+     - 0.025 ns (ss), 0.014 ns (ff)
+   * - Lane data and control against ``tx_fclk``
+     - within +-0.6 ns at ss and ff
+     - -0.173 to -0.085 ns (ss), -0.079 to -0.065 ns (ff)
+   * - Worst SRAM read setup (pool bank 0 into ``u_pool.rd_data``)
+     - at least 0
+     - +1.59 ns (ss), +3.65 ns (ff), estimate
+   * - Payload in the workload run
+     - at least 99.5%
+     - 100.0%
+   * - Outline and utilization
+     - 2:1, 45%, die area at most 6,390,000 um2
+     - 3,571 x 1,787 um die (6,382,306 um2), 45.08%
+   * - Size
+     - about 37,000 cells
+     - 36,917 standard cells in the routed design, 455 spares among them;
+       31,621 cells synthesized
+   * - Static IR drop, 3 mW per SRAM
+     - 3% per rail
+     - 0.039% on ``VDD`` and 0.028% on ``VSS`` (estimate)
+   * - Decap and spares
+     - as in 1.1
+     - 2.11 nF in 44,770 decap cells on 29.8% of the band's free sites;
+       35 clusters, 455 spare cells
+   * - Coverage
+     - 90% of lines and branches
+     - lines 97.99%, branches 96.98%
+   * - Mutants
+     - 85% overall, 70% in control logic
+     - 28 of 30 (93.3%) overall, 15 of 20 (75%) in control logic
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The open items of release 1.1 below stay open, except the ``core_clk``
+insertion delay, which now keeps 0.67 ns of its target at ss. Two of the
+mutants that survive sign-off's draw lie in the gating logic (a flow's gate
+enable held high, a flow's gate clock inverted); the locked bench cannot see
+them, and the gating check, which runs outside sign-off, catches both. The
+power goal rests on the bench's workload; full line load would add about
+2.2 mW. The tree builder chose general buffers (``buf_6``, ``buf_12``) for
+most of the ``core_clk`` tree, where release 1.1 had clock buffers; sign-off's
+clock checks pass with them.
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out commit f785b6d and run ``make signoff`` in a clean clone. That
+commit's flow rebuilds the 1.1 layout, with the same DEF and synthesized
+netlist as the one signed off, and runs its sign-off and own checks (run
+record Release 1.1 sign-off). The sign-off of that commit compares its figures
+with its own ``runs/signoff.csv``.
+
 Release 1.1
 -----------
 

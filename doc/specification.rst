@@ -1610,8 +1610,10 @@ with 3 mW for each SRAM.
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The logic draws about 47 mW at tt, which at 1.80 V and 83.3 MHz is a switched
-capacitance of about 176 pF a cycle. The block holds at least ten times that,
+In release 1.1 the logic drew about 47 mW at tt, which at 1.80 V and
+83.3 MHz is a switched capacitance of about 176 pF a cycle. Release 1.2's
+clock gating lowers that (section Power), and the floor stays where release
+1.1 set it. The block holds at least ten times that,
 1.76 nF, in the kit's decap cells (``sky130_fd_sc_hd__decap_3`` to ``_12``).
 A ``decap_12`` has 6.7 um2 of thin-oxide gate, about 56 fF at 8.3 fF/um2, and
 the narrower cells have less in proportion.
@@ -1627,6 +1629,135 @@ before any decap goes in. In the layout, decap fills 29.8% of the band's free
 sites. The macro rows, the channel and the north corridor hold no
 decap, because no logic stands there. The flow stops if the decap falls under
 1.76 nF.
+
+Power
+-----
+
+The power goal is at most 85 mW at tt (1.80 V, 25 C) in the bench's workload
+run (``+test=workload +seed=1``), as sign-off's power group measures it from
+the routed layout's extraction and that run's gate-level activity, with 3 mW
+added for each SRAM by the limits. Release 1.1 drew 113.2 mW there. The goal
+is the project's own and stands in its sign-off configuration.
+
+Where release 1.1's power went, from sign-off's power group (run record
+Power report of release 1.1):
+
+======================================== ======= =====================================
+Class                                    mW      Note
+======================================== ======= =====================================
+SRAM clock pins (Liberty)                38.50   13.81 pJ an edge (512x32), 9.39 pJ
+                                                 (8x1024), on every edge of both
+                                                 pins, selected or not
+SRAMs' own power from the limits         27.00   9 x 3.0 mW
+Flip-flops                               26.52   about 3.9 uW each, nearly all
+                                                 their clock pins
+Clock trees                              16.14
+Other logic                              4.92
+Leakage                                  0.14
+Total                                    113.22
+======================================== ======= =====================================
+
+The goal follows from the rates at which the workload selects each SRAM port
+and raises each register group's enable. A pool port is selected in 0.116 to
+0.121 of the core clock cycles, a link port in 0.185 to 0.193 and the
+descriptor ports in 0.370 (write) and 0.425 (read). Gating each port's clock
+on its select removes the other cycles' two edges: 32.2 mW. Four register
+groups whose enable is high in under 4% of the cycles hold 2,432 flip-flops,
+and gating them removes about 10.9 mW by the kit's clock-pin energy. That
+gives about 70 mW. The goal of 85 mW leaves 15 mW for the distance between
+this estimate and the measured figure, and for busier traffic than the
+bench's: at full line load a link port is selected in about 0.43 of the cycles
+and a pool port in one in seven, which adds about 2.2 mW.
+
+SRAM port gating
+~~~~~~~~~~~~~~~~
+
+In each SRAM wrapper, port 0's clock passes through its own clock gate
+(``u_clk0_gate``) enabled by the wrapper's write enable, and port 1's through
+another (``u_clk1_gate``) enabled by the read enable: 18 gates. The macro's
+chip selects are the inverses of the same enables. The gate is
+``osm_clock_gate``, the kit's ``sky130_fd_sc_hd__sdlclkp``: a latch, open while
+the clock is low, holds the enable or the test enable, and the clock passes
+while the latch holds 1.
+
+A gate therefore opens for the cycle whose rising edge finds the port's select
+high. The macro gets one clock pulse in each cycle in which its port is
+selected, and none in the others. The macro samples its chip select, address
+and data on the rising edge of its own clock, does nothing on an edge with the
+chip select high, and changes its read data only after a selected edge. An
+unselected cycle without a pulse leaves the macro as an unselected cycle with
+a pulse did in release 1.1: no write, no read, and the last read data held,
+which the logic takes only in the cycle after its read. No access is lost,
+because the select that opens the gate is the one that the macro samples at
+the same edge, and none is added, because the gate passes no pulse without
+it. The select must settle before the rising edge at the gate's clock pin, a
+little earlier than at the macro pin; sign-off's timing checks it as the
+gate's setup.
+
+The test enable of every gate is ``scan_en``. In ``shift`` it is 1, so every
+gate passes every edge: all flip-flops shift, and the macros see the free
+clock as in release 1.1. In ``func`` it is held at 0 and the gates follow
+their enables. ``test_mode`` plays no part in the gates.
+
+Each gate drives its macro pin alone and stands beside it. With the macros
+mirrored, ``clk0`` is on the west edge near the north corner and ``clk1`` on
+the south edge near the east corner (east edge for the link macros), so the
+port 0 gates stand in the gaps beside the channel (row 1) and the north
+corridor (row 2), and the port 1 gates under the read edge or beside the link
+column. The flow places each gate by its pin's name, just outside the macro's
+10 um halo, and stops if a gate ends farther than 30 um from its pin.
+
+Register gating
+~~~~~~~~~~~~~~~
+
+Each group below has one clock gate (``osm_clock_gate``, test enable
+``scan_en``), enabled by the group's existing enable. The registers keep their
+own load conditions, so in a cycle where the gate is open and a register's
+condition is false, the register holds as before.
+
+============================= ===== =================================== =========
+Group                         Flops Gate enable                         High in
+============================= ===== =================================== =========
+Pacer accumulators            544   boundary, ``ST_ADD`` or a grant     3.6%
+Pacer current and next counts 832   advance (a period boundary not cut) 0.03%
+Pacer staged counts           416   the rate pass's count write         0.9%
+Credit state, one gate a flow 640   an event that names the flow, or    1.2%
+                              (20   its flush applying                  (each)
+                              each)
+============================= ===== =================================== =========
+
+The event counters (320 flops, 2.0%) are left free: ten gates for about
+1.4 mW, with the goal met without them. The FIFO's 32 word registers were
+gated before release 1.2, on their write pointer.
+
+Clock tree
+~~~~~~~~~~
+
+The ``core_clk`` tree is built with the SRAM gates as its leaves, like the
+register clock pins: no buffer stands between a gate and its macro pin, and
+the tree builder counts the gate's delay when it balances the gate against
+the registers. Above each SRAM gate stand 9 to 12 clock buffers and inverters
+from the ``core_clk`` pin. The register gates have trees of their own below
+them. The targets stay: skew 0.6 ns and insertion 3.5 ns at ss with the macro
+pins among the sinks. The design review asked for at most about 3.0 ns from
+the root to an SRAM gate's clock pin at ss and about 3.3 ns of insertion. On
+the release's layout the latest gate clock pin is reached at 2.495 ns and the
+latest sink at 2.829 ns at ss, so no hand-built trunk was needed; the
+clock-tree check prints each gate's arrival and stages.
+
+Gating check
+~~~~~~~~~~~~
+
+``make gating-checks`` binds ``tests/osm_gating_checks.sv`` into the RTL. In
+every cycle it compares the pulses at each macro's clock pins with the port's
+chip select and the test enable, the pulses of every gate with its enable, and
+the pacer's and each flow's gated clocks with reference enables written from
+the table above. It runs on the bench's workload and on a gating bench of its
+own (``tests/osm_gating_tb.sv``: both wrappers and a gate, with the test enable
+low, high and changing between cycles, and a write and read back through each
+gated port). It fails on a copy of the RTL with a write gate held open
+(``make gating-checks-selftest``), and on each of the two gating mutants that
+survived sign-off's draw (``make gating-checks-survivors``).
 
 Scan
 ----
@@ -1695,13 +1826,14 @@ tie      ``sky130_fd_sc_hd__conb_1``   2       64    Hold the cluster's inputs l
 Clusters are placed on a grid of 200 um tiles. A tile that holds at least 32
 flip-flops of one domain gets a cluster at the median position of those flops,
 named after the unit that owns most of them, and a unit that owns no such tile
-gets one cluster at the median of its flops. In the layout this gives 34
-clusters: 31 on ``core_clk`` (10 beside the pacer, 5 each beside the
-registers, the ingress writer and the FIFO's write side, 3 beside the buffer
-manager, 2 beside the rate controller and 1 beside the assembler), 2 on
-``lclk`` (the FIFO's read side and the lane transmitter) and 1 on ``hclk``
-(the AHB-Lite slave). The 442 cells are 1.2% of the 37,170 standard cells of
-the routed design and take 0.004 mm2, and utilization with them is 45.06%.
+gets one cluster at the median of its flops. In the layout of release 1.2
+this gives 35 clusters: 31 on ``core_clk`` (10 beside the pacer, 5 each
+beside the registers, the ingress writer and the FIFO's write side, 3 beside
+the rate controller, 2 beside the buffer manager and 1 beside the assembler),
+2 on ``lclk`` (the FIFO's read side and the lane transmitter) and 2 on
+``hclk`` (the AHB-Lite slave). The 455 cells are 1.2% of the 36,917 standard
+cells of the routed design and take 0.004 mm2, and utilization with them is
+45.08%.
 The spare cell table lists the clusters of the current layout.
 
 The tile size follows from the reach of a fix. The flow's wire model gives

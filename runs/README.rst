@@ -137,6 +137,33 @@ in the records.
      - 0
      - 45.06% utilization
      - f785b6d, SIGNOFF PASS in both runs
+   * - power_1_1 (power report of release 1.1)
+     - report of the 1.1 sign-off's power group
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 113.22 mW at tt
+     - f785b6d, read at 465864b
+   * - release_1_2_layout, trial 2 (gates placed by their pins)
+     - detailed placement, stopped; then global route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 12 pool gates up to 1,988 um from their pins
+     - da95dca RTL, working tree
+   * - release_1_2_layout
+     - whole sign-off of the layout
+     - +0.24 (flow), +0.19 (sign-off)
+     - 0.00
+     - +0.12 (ff)
+     - 0
+     - 0
+     - 45.08% utilization, 67.32 mW
+     - fd02790, all checks pass but record (recorded again)
 
 Records:
 
@@ -167,6 +194,12 @@ Records:
   spare and decap cells, and the whole sign-off of the release 1.1 layout.
 - ``release_1_1.rst``: the two whole runs of release 1.1 at commit f785b6d,
   the rebuild of its database from a clean clone, and CI.
+- ``power_1_1.rst``: the power report of release 1.1 by class, SRAM pin and
+  unit, the enable rates of the workload and the expected saving of each
+  clock gate, before any RTL change of release 1.2.
+- ``release_1_2_layout.rst``: the RTL changes of release 1.2 with their
+  reasons, the flow trials with the clock gates, the whole sign-off of the
+  1.2 layout and its power against the estimate.
 - ``signoff.csv``: the main figures, written by sign-off's ``--record`` (with
   ``--only`` it renews those groups' figures) and compared by its record
   check.

@@ -27,12 +27,15 @@ Power by class
 
    class                                   mW
    macros, Liberty clock-pin energy      38.50
-   clock network (buffers, gates)        14.97
+   clock trees (buffers, gates)          16.14
    sequential                            26.52
-   combinational                          6.09
+   combinational                          4.92
    leakage                                0.14
    macros' own power from the limits     27.00   (9 x 3.0 mW)
    total                                113.22   (sign-off: 113.22 mW, test=workload,seed=1)
+
+Clock trees are the tree builder's cells (named ``clkbuf_*``, whatever cell
+it chose) and the kit's clock cells and gates.
 
 The macros' Liberty charges 13.81 pJ on each edge of each clock pin of a
 512x32 macro and 9.39 pJ on an 8x1024, in every state of the chip select and
@@ -104,7 +107,7 @@ Logic by unit
 .. code-block:: text
 
    unit                         flops    mW
-   top level (tree, repair)        68   19.67
+   top level (trees, repair)       68   19.67
    u_pacer                       2523    9.89
    u_ingress                     1176    5.10
    u_regs                        1007    3.97

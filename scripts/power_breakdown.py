@@ -102,10 +102,11 @@ def main():
     cells = liberty_cells(args.liberty)
     macro_energy = macro_clock_energy(sorted(glob.glob(args.run + "/power/macro*.lib")))
 
-    def kind(cell):
+    def kind(cell, instance=""):
+        # clock cells by master, and the tree builder's cells by name, whatever master it chose
         if "sram" in cell:
             return "macro"
-        if re.search(r"__(clkbuf|clkinv|clkdlybuf|sdlclkp|dlclkp)", cell):
+        if re.search(r"__(clkbuf|clkinv|clkdlybuf|sdlclkp|dlclkp)", cell) or instance.startswith("clkbuf_"):
             return "clock"
         if re.search(r"__(s?df|s?edf|dlx)", cell):
             return "sequential"
@@ -117,9 +118,9 @@ def main():
     for row in rows:
         power = float(row["internal_w"]) + float(row["switching_w"])
         leakage += float(row["leakage_w"])
-        classes[kind(row["cell"])] += power
+        classes[kind(row["cell"], row["instance"])] += power
         if kind(row["cell"]) != "macro":
-            unit = row["instance"].split(".")[0] if "." in row["instance"] else "top level (tree, repair)"
+            unit = row["instance"].split(".")[0] if "." in row["instance"] else "top level (trees, repair)"
             units[unit][0] += kind(row["cell"]) == "sequential"
             units[unit][1] += power + float(row["leakage_w"])
     macros = [row for row in rows if kind(row["cell"]) == "macro"]

@@ -94,3 +94,9 @@ reason = "FIFO words are read only under the synchronized write pointer"
 what = "unread_input"
 names = ["htrans[0]", "hwdata[13]", "hwdata[14]", "hwdata[15]"]
 reason = "the slave treats SEQ like NONSEQ, so htrans[0] is not decoded; bits 15 to 13 of a write fall in no field of any register"
+
+# Release 1.2's power goal, the project's own: at most 85 mW at tt in the workload run, about 25%
+# below release 1.1's 113.2 mW (specification, section Power)
+[[goal]]
+figure = "power_mw"
+max = 85.0
