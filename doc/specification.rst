@@ -1736,9 +1736,12 @@ Clock tree
 The ``core_clk`` tree is built with the SRAM gates as its leaves, like the
 register clock pins: no buffer stands between a gate and its macro pin, and
 the tree builder counts the gate's delay when it balances the gate against
-the registers. Above each SRAM gate stand 9 to 12 clock buffers and inverters
-from the ``core_clk`` pin. The register gates have trees of their own below
-them. The targets stay: skew 0.6 ns and insertion 3.5 ns at ss with the macro
+the registers. Above each SRAM gate stand 9 to 12 buffers and inverters from
+the ``core_clk`` pin. The register gates have trees of their own below them.
+In the release's layout the three clocks' trees hold 858 buffers and
+inverters and the 87 gates: mostly ``buf_6`` (295), ``buf_12`` (111) and
+``inv_6`` (79), with 121 ``clkinv`` cells, as the tree builder chose them
+(release 1.1's tree had mostly ``clkbuf_8`` and ``clkbuf_16``). The clock-tree check lists them by cell. The targets stay: skew 0.6 ns and insertion 3.5 ns at ss with the macro
 pins among the sinks. The design review asked for at most about 3.0 ns from
 the root to an SRAM gate's clock pin at ss and about 3.3 ns of insertion. On
 the release's layout the latest gate clock pin is reached at 2.495 ns and the

@@ -106,6 +106,9 @@ Clock trees (own clock-tree check, extracted wires):
 
    SRAM clock gates of core_clk at ss: gate clock pin 2.240 to 2.495 ns, macro pin 2.553 to
    2.829 ns, gate to pin 0.312 to 0.391 ns, 9 to 12 tree stages above each gate
+   cells of the clock trees, all clocks: buf_6 295, buf_12 111, inv_6 79, clkinv_16 54,
+   sdlclkp_4 44, inv_8 43, clkinv_8 38, buf_8 33, inv_16 28, clkinv_4 26, sdlclkp_1 25,
+   buf_16 22, ... (945 cells, 87 of them gates)
 
 The insertion of 2.829 ns is 0.55 ns below release 1.1's 3.377 ns and under
 the plan's aim of about 3.3 ns; the latest gate clock pin (2.495 ns) is under

@@ -154,11 +154,15 @@ puts $out [format "latest arrival at an SRAM gate's clock pin: %.3f ns" $gate_la
 set tree_cells {}
 foreach cell [get_cells -hierarchical *] {
     set master [get_property $cell ref_name]
-    if {[regexp {__(clkbuf|clkinv|clkdlybuf4s[0-9]+|sdlclkp)_[0-9]+$} $master]} {
-        dict incr tree_cells $master
+    set name [get_full_name $cell]
+    if {[string match "clkbuf_*" $name] || [regexp {^(lane[0-3]_clock|framer_clock|sram_clock_delay)} $name] ||
+        [string match "*u_fwd.*" $name] || [string match "*__sdlclkp_*" $master]} {
+        dict incr tree_cells [string map {sky130_fd_sc_hd__ ""} $master]
     }
 }
-puts $out "clock cells of the design (all clocks, gates included): [join [lmap {master count} $tree_cells {format "%s %d" [string map {sky130_fd_sc_hd__ ""} $master] $count}] {, }]"
+set listed [lmap {master count} [lsort -stride 2 -index 1 -integer -decreasing $tree_cells] {format "%s %d" $master $count}]
+puts $out "cells of the clock trees, all clocks (the tree builder's cells, named clkbuf_*, the flow's own leaf and"
+puts $out "delay cells, the lane forwarding cells and the clock gates): [join $listed {, }]"
 puts $out ""
 puts $out [expr {$failed ? "clock tree $corner: FAIL, $failed clocks miss" : "clock tree $corner: PASS"}]
 close $out
