@@ -7,8 +7,10 @@ Release 1.2
 Release 1.2 recovers power after release 1.1 by clock gating, with the
 testbench of release 1.1 locked and every target of release 1.1 kept
 (specification, section Power; design review, section Review of the release
-1.2 plan). It is the commit that carries these notes; the run record Release
-1.2 sign-off names it and gives its two whole runs. Its figures come from the
+1.2 plan). Release 1.2 is commit 7c7fc94 and is signed off: at that commit
+the whole sign-off of ``make signoff`` from a clean clone and the release run
+``signoff run --release`` both ended in SIGNOFF PASS, with nothing open (run
+record Release 1.2 sign-off). Its figures come from the
 layout that the flow builds at commit fd02790, whose RTL is that of commit
 da95dca (run record Release 1.2 layout).
 

@@ -164,6 +164,15 @@ in the records.
      - 0
      - 45.08% utilization, 67.32 mW
      - fd02790, all checks pass but record (recorded again)
+   * - release_1_2
+     - whole sign-off, clean clone, and release run
+     - +0.24 (flow), +0.19 (sign-off)
+     - 0.00
+     - +0.12 (ff)
+     - 0
+     - 0
+     - 45.08% utilization, 67.32 mW
+     - 7c7fc94, SIGNOFF PASS in both runs
 
 Records:
 
@@ -200,6 +209,8 @@ Records:
 - ``release_1_2_layout.rst``: the RTL changes of release 1.2 with their
   reasons, the flow trials with the clock gates, the whole sign-off of the
   1.2 layout and its power against the estimate.
+- ``release_1_2.rst``: the two whole runs of release 1.2 at commit 7c7fc94,
+  the rebuild of its database from a clean clone, and CI.
 - ``signoff.csv``: the main figures, written by sign-off's ``--record`` (with
   ``--only`` it renews those groups' figures) and compared by its record
   check.
