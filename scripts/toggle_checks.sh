@@ -1,0 +1,139 @@
+#!/usr/bin/env bash
+# Lane event toggle checks
+set -uo pipefail
+
+usage() {
+    echo "usage: $0 RTL_DIR OUT_DIR [--runs 'unit workload ...'] [--bench DIR]"
+    exit 2
+}
+
+# read the folders and options
+[ $# -ge 2 ] || usage
+rtl=$(realpath "$1")
+out=$(realpath -m "$2")
+shift 2
+runs="unit workload"
+root=$(cd "$(dirname "$0")/.." && pwd)
+bench=$root
+while [ $# -gt 0 ]; do
+    case $1 in
+    --runs) runs=${2:?}; shift 2 ;;
+    --bench) bench=${2:?}; shift 2 ;;
+    *) usage ;;
+    esac
+done
+given=$bench
+bench=$(realpath "$bench")
+cd "$root"
+mkdir -p "$out"
+
+# take the simulator command from the make include when the caller gives none
+if [ -z "${RTL_SIM:-}" ]; then
+    RTL_SIM=$(printf 'include tools/sim.mk\nprint:\n\t@echo $(RTL_SIM)\n' | make -s -f - print 2>/dev/null)
+fi
+if [ -z "${RTL_SIM:-}" ]; then
+    echo "toggle-checks: no simulator command (RTL_SIM), so nothing can run"
+    echo "toggle-checks: FAIL"
+    exit 1
+fi
+for file in "$rtl/osm_pkg.sv" "$rtl/osm_lane_tx.sv" "$bench/design.json"; do
+    if [ ! -f "$file" ]; then
+        echo "toggle-checks: $file is missing"
+        echo "toggle-checks: FAIL"
+        exit 1
+    fi
+done
+
+# list the sources and plusargs of each run
+python3 - "$rtl" "$bench" "$given" "$out" $runs <<'PY' || { echo "toggle-checks: FAIL"; exit 1; }
+import json, os, sys
+rtl, bench, given, out = sys.argv[1:5]
+wanted = sys.argv[5:]
+design = json.load(open(os.path.join(bench, "design.json")))
+
+# take names relative to the copy, whether or not its design file already points into it
+prefix = os.path.normpath(given) + "/"
+def local(name):
+    return name[len(prefix):] if name.startswith(prefix) else name
+period = design["clocks"][0]["period_ns"]
+for run in wanted:
+    if run == "unit":
+        files = [rtl + "/osm_pkg.sv", rtl + "/osm_lane_tx.sv", "tests/osm_toggle_checks.sv", "tests/osm_toggle_tb.sv"]
+        top, plusargs = "osm_toggle_tb", ""
+    else:
+        matches = [p for p in design["bench"]["plusargs"] if "+test=" + run in p.split()]
+        if len(matches) != 1:
+            raise SystemExit("toggle-checks: the design file has %d runs named %s, not 1" % (len(matches), run))
+        files = [rtl + local(name)[3:] if local(name).startswith("rtl/") else os.path.join(bench, local(name))
+                 for name in design["files"]]
+        for name in map(local, design["bench"]["files"]):
+            if name == "tb/osm_tb.sv":
+                files.append("tests/osm_toggle_checks.sv")
+            files.append(os.path.join(bench, name))
+        top, plusargs = design["bench"]["top"], matches[0] + " +period_ns=%g" % period
+    open(os.path.join(out, run + ".files"), "w").write("\n".join(files) + "\n")
+    open(os.path.join(out, run + ".run"), "w").write("--top %s %s\n" % (top, plusargs))
+PY
+
+# judge one log: the run finished, both toggles were watched, and no level was short
+judge() {
+    python3 - "$1" "$2" <<'PY'
+import re, sys
+run, log = sys.argv[1:]
+text = open(log, errors="replace").read().splitlines()
+done = "TOGGLE BENCH DONE" if run == "unit" else "BENCH PASS"
+summary = re.compile(r"^TOGGLE (\S+) (idle_toggle|error_toggle) cycles (\d+) changes (\d+) violations (\d+)$")
+rows = [m for m in map(summary.match, text) if m]
+failed = False
+for line in [t for t in text if t.startswith("TOGGLE VIOLATION")][:5]:
+    print("    " + line)
+errors = [t for t in text if re.search(r"^ERROR|^FATAL|%Error|%Fatal|BENCH FAIL|BENCH ERROR", t)]
+for line in errors[:5]:
+    print("    " + line)
+if errors:
+    failed = True
+if not any(t.startswith(done) for t in text):
+    print("    no %s line" % done)
+    failed = True
+signals = sorted(m.group(2) for m in rows)
+if signals != ["error_toggle", "idle_toggle"]:
+    print("    %d summary lines (%s), not one for each toggle" % (len(rows), " ".join(signals) or "none"))
+    failed = True
+counts = {}
+for m in rows:
+    counts[m.group(2)] = (int(m.group(3)), int(m.group(4)), int(m.group(5)))
+    if int(m.group(3)) == 0:
+        print("    %s: no cycle judged" % m.group(2))
+        failed = True
+    if int(m.group(5)):
+        failed = True
+idle = counts.get("idle_toggle", (0, 0, 0))
+error = counts.get("error_toggle", (0, 0, 0))
+print("toggle-checks: %s: idle_toggle %d changes, error_toggle %d changes in %d lclk cycles, %d short levels: %s" % (
+    run, idle[1], error[1], max(idle[0], error[0]), idle[2] + error[2], "FAIL" if failed else "pass"))
+sys.exit(1 if failed else 0)
+PY
+}
+
+# run each in turn and judge its log
+status=0
+for run in $runs; do
+    log="$out/$run.log"
+    echo "toggle-checks: $run: running, log in $log"
+    start=$(date +%s.%N)
+    $RTL_SIM $(cat "$out/$run.files") $(cat "$out/$run.run") > "$log" 2>&1
+    code=$?
+    seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')
+    echo "toggle-checks: $run: finished in $seconds s with exit $code"
+    judge "$run" "$log" || status=1
+    if [ $code -ne 0 ]; then
+        status=1
+    fi
+done
+
+if [ $status -eq 0 ]; then
+    echo "toggle-checks: PASS"
+else
+    echo "toggle-checks: FAIL"
+fi
+exit $status
