@@ -151,7 +151,13 @@ If ``fr_slot`` is sampled high at rising edge k of ``lclk``, word j of the
 slot's container is launched by edge k + 3 + j. The latency of 3 cycles is
 within the specification's limit of 4. ``fr_slot`` must come at least 48
 cycles apart; a strobe that comes earlier is ignored and counted in
-``LINE_ERRORS``. ``fr_period`` is read only together with ``fr_slot``.
+``LINE_ERRORS``. A strobe held high for n cycles is n - 1 early strobes.
+``LINE_ERRORS`` counts each early strobe and underrun for any ``core_clk``
+period up to about 24 ns, as long as the events come at least two ``lclk``
+cycles apart or in a burst of at most three in consecutive cycles. A longer
+burst of n events in consecutive cycles is counted as (n + 3) / 2, rounded
+down, so at least one event in every two cycles is counted. ``fr_period`` is
+read only together with ``fr_slot``.
 
 Header
 ~~~~~~

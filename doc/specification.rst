@@ -1319,11 +1319,23 @@ Start flag where a middle   Treated as an underrun. The start word stays at
 word is due                 the head for the next slot.
 =========================== ==================================================
 
-An early strobe and an underrun can come in the same cycle. A small backlog
-then makes ``error_toggle`` flip in two consecutive cycles, so the register
-engine counts both. The core side runs ahead of the line and the assembler
-writes a container without gaps once word 0 is written, so an underrun does
-not happen in normal operation.
+``error_toggle`` changes at most once in any two ``lclk`` cycles, so that
+each of its levels lasts at least 25.6 ns (see Counters). After a change the
+toggle holds for one cycle, and an event in that cycle waits for the next one.
+One event can wait. A strobe held high for several cycles gives an early
+strobe in each cycle after the first, and an early strobe and an underrun can
+come in the same cycle. Such a burst is counted in full up to three events in
+consecutive cycles (a strobe up to four cycles wide), or two events in one
+cycle followed by a quiet cycle. A longer burst loses events. Of n events in
+consecutive cycles, (n - 3) / 2 rounded up are lost, so ``LINE_ERRORS`` still
+counts at least one event in every two ``lclk`` cycles of the burst.
+
+The release 1.3 ECO brought this rule in. Before it, the toggle flipped once
+for each event, one a cycle, and a level of 12.8 ns fell between two
+``core_clk`` edges whenever ``core_clk`` ran slower than ``lclk``. The core
+side runs ahead of the line and the assembler writes a container without gaps
+once word 0 is written, so an underrun does not happen in normal operation,
+and the wide strobe is the case that matters at the specified clocks.
 
 Register access
 ---------------
@@ -1562,9 +1574,14 @@ the other core counters add one for each pulse of their event. ``LINE_IDLE``
 and ``LINE_ERRORS`` count changes of the lanes' ``idle_toggle`` and
 ``error_toggle`` after a two-flop synchronizer. Each level must therefore last
 at least two ``core_clk`` cycles, which one change per container easily
-meets. Changes within three ``core_clk`` cycles after a core reset are not
-counted, so a toggle that is 1 when the core leaves reset is no event. A
-line reset that returns a toggle from 1 to 0 counts as one event.
+meets for ``idle_toggle``. ``error_toggle`` changes at most once in two
+``lclk`` cycles, so its levels last at least 25.6 ns, which is more than two
+``core_clk`` cycles at the specified 12.0 ns. The count holds for every
+isolated event for any ``core_clk`` period up to about 24 ns, where one core
+period plus the synchronizer's aperture still fits in a level. Changes within
+three ``core_clk`` cycles after a core reset are not counted, so a toggle that
+is 1 when the core leaves reset is no event. A line reset that returns a
+toggle from 1 to 0 counts as one event.
 
 Floorplan
 ---------

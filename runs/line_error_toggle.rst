@@ -49,6 +49,29 @@ and in Verilator with sign-off's options::
 Of the 25 pairs, 9 were lost whole (36%), as the phase fraction (20 - 12.8) / 20
 predicts. With the rule check bound to the same run, 25 levels were one cycle long.
 
+Results on the patched RTL
+--------------------------
+
+``eco/lane_tx_error_toggle.patch`` gives the two flops of ``error_backlog`` a new
+meaning (bit 0 a hold after a change, bit 1 one waiting event), so that the toggle
+changes at most once in two cycles. On the patched copy (``make eco-toggle-checks``,
+2.8 s)::
+
+    toggle-checks: unit: idle_toggle 5 changes, error_toggle 38 changes in 1285 lclk cycles, 0 short levels: pass
+    toggle-checks: workload: idle_toggle 64 changes, error_toggle 0 changes in 89973 lclk cycles, 0 short levels: pass
+    toggle-checks: sweep_core: idle_toggle 10 changes, error_toggle 75 changes in 50080 lclk cycles, 0 short levels: pass
+
+and in the bench's ``sweep_core``, in both simulators::
+
+    LINE_ERRORS at core_clk 20.0 ns: 75 of 75 early strobes counted, pairs at 20 and singles at 20 of 20 core phases
+    BENCH PASS
+
+The transmitter's bench counts strobes up to four cycles wide in full; one 5 cycles
+wide gives 3 changes for 4 events and one 8 cycles wide 5 for 7, as the specification
+states. All twelve runs of the patched bench pass. The hold bit stuck at 0 reads 57 of
+75, and the pending bit stuck at 0 reads 50 of 75; both fail the bench, and both fail
+the transmitter's bench too.
+
 Not covered
 -----------
 
