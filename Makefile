@@ -11,9 +11,11 @@ all: ci
 include flow/Makefile
 include signoff.mk
 include handoff.mk
+include eco.mk
 
 # the checks that run at every landing
-CI_STEPS := lock sram-derates sram-derates-selftest model-check bench-signoff bufmgr-checks gating-checks \
+CI_STEPS := lock sram-derates sram-derates-selftest model-check eco-bench eco-toggle-checks eco-toggle-checks-selftest \
+    bufmgr-checks gating-checks \
     gating-checks-selftest handoff-selftest flow-ci spare-selftest equiv-ci early-ci floorplan-check-ci
 
 ci:

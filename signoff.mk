@@ -37,13 +37,18 @@ own-checks:
 own-checks-selftest:
 	$(call run_each,$(addsuffix -selftest,$(OWN_CHECKS)))
 
-# Rebuild to GDS, then the installed sign-off and the own checks; both run, and either failing fails
+# Rebuild the release 1.2 layout to GDS and sign it off with the own checks; then apply the ECO to
+# it and sign that off with its own configuration and the own checks on its database. Every step
+# runs, and any failing fails.
 signoff:
 	$(MAKE) --no-print-directory -f flow/Makefile flow layout
 	@status=0; \
 	signoff run signoff/osm_top.toml -j 8 --out build/signoff/full || status=1; \
 	$(OWN_MAKE) own-checks || status=1; \
 	$(OWN_MAKE) sram-paths || status=1; \
+	$(OWN_MAKE) eco-layout || status=1; \
+	signoff run signoff/osm_top_eco.toml -j 8 --out build/signoff/eco || status=1; \
+	$(OWN_MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 # Lane spread at the pins, at ss and at ff
@@ -221,8 +226,11 @@ bufmgr-checks-selftest:
 
 # Clock gating: the pulses at every SRAM clock pin and gate output against the selects and enables,
 # in the gating bench (functional and shift mode) and in the workload run of the locked bench
+# The RTL that the checks on sources read: the frozen one, or the ECO's patched copy
+OWN_RTL ?= rtl
+
 gating-checks:
-	@scripts/gating_checks.sh $(OWN_BUILD)/gating
+	@scripts/gating_checks.sh $(OWN_BUILD)/gating $(OWN_RTL)
 
 gating-checks-selftest:
 	@mkdir -p $(OWN_BUILD)/gating_case/rtl
