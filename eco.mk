@@ -16,7 +16,7 @@ ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v tests/*.sv tests/
 
 .PHONY: eco eco-src eco-synth eco-plan eco-netlist eco-held eco-route eco-splice eco-final eco-antenna eco-gds \
     eco-equiv eco-timing eco-picture eco-layout eco-bench eco-signoff eco-own-checks eco-toggle-checks \
-    eco-toggle-checks-selftest
+    eco-toggle-checks-selftest eco-toggle-netlist eco-toggle-netlist-selftest
 
 # The ECO's stamps and logs stay in its own folder
 eco-%: STAMPS = $(ECO_BUILD)/stamps
@@ -112,6 +112,23 @@ eco-toggle-checks-selftest:
 	    { cat $(ECO_BUILD)/toggle_case.log; echo "toggle-checks: the run failed without a short level"; exit 1; }
 	@echo "toggle-checks: the release 1.2 toggle was caught"
 
+# The same rule on the ECO netlist, in the patched bench's slow-core run, with scan_en held at 0
+eco-toggle-netlist: eco-src eco-final
+	@scripts/toggle_netlist_checks.sh $(ECO_FLOW)/10_fill.v $(ECO_SRC) $(ECO_BUILD)/toggle_netlist
+
+# The release 1.2 netlist must fail both the rule and the count
+eco-toggle-netlist-selftest: eco-src
+	@mkdir -p $(ECO_BUILD)
+	@echo "toggle-netlist-checks: the release 1.2 netlist must fail"
+	@if scripts/toggle_netlist_checks.sh $(BASE_FLOW)/10_fill.v $(ECO_SRC) $(ECO_BUILD)/toggle_netlist_case \
+	        > $(ECO_BUILD)/toggle_netlist_case.log 2>&1; then \
+	    cat $(ECO_BUILD)/toggle_netlist_case.log; echo "toggle-netlist-checks: the release 1.2 netlist was not caught"; exit 1; \
+	fi
+	@grep -m 3 "TOGGLE VIOLATION" $(ECO_BUILD)/toggle_netlist_case.log && \
+	    grep -F "[line_errors_slow_core]" $(ECO_BUILD)/toggle_netlist_case.log || \
+	    { cat $(ECO_BUILD)/toggle_netlist_case.log; echo "toggle-netlist-checks: the run failed without a short level and a wrong count"; exit 1; }
+	@echo "toggle-netlist-checks: the release 1.2 netlist was caught"
+
 # The ECO configuration's whole sign-off
 eco-signoff: eco-layout
 	signoff run $(ECO_CONFIG) -j 8 --out build/signoff/eco
@@ -119,4 +136,4 @@ eco-signoff: eco-layout
 # Own checks on the ECO database and the patched RTL
 eco-own-checks: eco-layout
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks FLOW_BUILD=$(ECO_FLOW) \
-	    OWN_BUILD=$(ECO_BUILD)/signoff_own OWN_RTL=$(ECO_SRC)/rtl OWN_CHECKS="$(OWN_CHECKS) eco-toggle-checks"
+	    OWN_BUILD=$(ECO_BUILD)/signoff_own OWN_RTL=$(ECO_SRC)/rtl OWN_CHECKS="$(OWN_CHECKS) eco-toggle-checks eco-toggle-netlist eco-toggle-netlist-selftest"
