@@ -44,16 +44,21 @@ CELLS = {
 # the old and the new function treat the two alike.
 #   name, kind, pins
 NEW_LOGIC = [
-    ("none_pending", "nor2", {"A": "pending", "B": "event"}),
+    ("event_far", "buf", {"A": "event"}),
+    ("none_pending", "nor2", {"A": "pending", "B": "event_far"}),
     ("any", "nand2", {"A": "event_n", "B": "none_pending"}),
     ("flip", "a21oi", {"A1": "event_n", "A2": "none_pending", "B1": "hold"}),
-    ("not_both", "nand2", {"A": "pending", "B": "event"}),
+    ("not_both", "nand2", {"A": "pending", "B": "event_far"}),
     ("two", "a21oi", {"A1": "event_n", "A2": "not_both", "B1": "none_pending"}),
     ("pending_next", "mux2", {"A0": "two", "A1": "any", "S": "hold"}),
     ("toggle_n", "inv", {"A": "toggle"}),
     ("toggle_next", "mux2", {"A0": "toggle", "A1": "toggle_n", "S": "flip"}),
 ]
 NEXT_STATE = {HOLD: "flip", PENDING: "pending_next", TOGGLE: "toggle_next"}
+
+# The underrun's driver is a small gate of the old logic (nor3b_1), too weak for the wire to the
+# lane's clusters: its buffer comes from the cluster nearest to that driver
+NEAR_DRIVER = {"event_far": "event"}
 
 
 def old_rtl(hold, pending, toggle, events):
@@ -259,7 +264,16 @@ def main():
     choice = {}
     for name, kind, pins in NEW_LOGIC:
         found = None
-        for cluster in order:
+        preference = order
+        if name in NEAR_DRIVER:
+            at = placed[driver[signals[NEAR_DRIVER[name]]][0]]
+            def reach(cluster):
+                members = clusters[cluster]
+                x = sum(m["at"][0] for m in members) / len(members)
+                y = sum(m["at"][1] for m in members) / len(members)
+                return (math.hypot(x - at[0], y - at[1]), cluster)
+            preference = sorted(clusters, key=reach)
+        for cluster in preference:
             for spare in clusters[cluster]:
                 if spare["kind"] == kind and spare["name"] not in used:
                     found = spare

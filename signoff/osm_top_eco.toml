@@ -104,16 +104,16 @@ max = 85.0
 
 # A metal-only change on the release 1.2 layout: nothing below met1 moves, and its wiring changes
 # only on the nets that the ECO rewired (the new next-state logic of u_lane.error_toggle and the two
-# error_backlog flops, the nets that gained the spares' inputs, the old next-state nets that lost
-# the flops, and the two tie nets that lost the spares' inputs)
+# error_backlog flops with the underrun's buffer, the nets that gained the spares' inputs, the old
+# next-state nets that lost the flops, and the three tie nets that lost the spares' inputs)
 [frozen]
 start = "build/flow/10_fill.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree", "placement"]
 layers = ["met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
 except = ["_1199_", "u_lane._055_", "u_lane._059_", "u_lane._065_", "u_lane._066_", "u_lane._186_",
     "u_lane.error_backlog[0]", "u_lane.error_backlog[1]", "spare_lane_line_0_lo", "spare_fifo_line_0_lo",
-    "eco_error_*"]
-reason = "the ECO's 18 nets: the toggle and the two backlog bits, the two event nets, eight new nets of spare outputs, the three old next-state nets and the two spare tie nets; every other wire is held"
+    "spare_fifo_core_0_lo", "eco_error_*"]
+reason = "the ECO's 20 nets: the toggle and the two backlog bits, the two event nets, nine new nets of spare outputs, the three old next-state nets and the three spare tie nets; every other wire is held"
 
 [[goal]]
 figure = "cells_added"
@@ -133,7 +133,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 18
+max = 20
 
 # Restoring the release 1.2 lane transmitter in the patched copy must fail the bench
 [[fault]]
