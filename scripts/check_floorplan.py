@@ -243,9 +243,11 @@ def main():
 
     # routing layers: signals on met1 to met4, supplies on met1, met4 and met5 only
     settings = " ".join(open(path).read() for path in glob.glob(os.path.join(args.flow, "*.tcl")))
+    # (the ECO routes its few nets on met1 to met3 first, which lies inside the same range)
     signal_setting = re.findall(r"set_routing_layers\s+-signal\s+(\S+)", settings)
-    check(len(signal_setting) > 0 and set(signal_setting) == {"met1-met4"},
-          f"flow routes signals on {sorted(set(signal_setting))} in {len(signal_setting)} stages")
+    ranges = [re.fullmatch(r"met(\d)-met(\d)", setting) for setting in signal_setting]
+    check("met1-met4" in signal_setting and all(r and int(r.group(1)) >= 1 and int(r.group(2)) <= 4 for r in ranges),
+          f"flow routes signals on {sorted(set(signal_setting))} in {len(signal_setting)} stages, within met1-met4")
     clock_setting = re.findall(r"set_routing_layers\s+.*-clock\s+(met\d)-(met\d)", settings)
     check(all(high in SIGNAL_LAYERS for _, high in clock_setting), f"flow routes clocks on {clock_setting}")
     pin_layers = set(re.findall(r"place_pins?\s[^\n]*-layer\s+(\S+)", settings))
