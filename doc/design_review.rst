@@ -6,8 +6,8 @@ Each finding below keeps its failing case, its severity, the fix taken into
 the plan, and the test or run that covers it. A second review of the plan
 added the cases R2-1 to R2-6, and a closure review of the signed-off design
 added C-1 to C-6. The hand-off review of release 1.0 added H-1 to H-3, and the
-review of the plan for release 1.1 added RV-1 to RV-5. Where a cover is still
-missing, the row says so.
+reviews of the plans for releases 1.1, 1.2 and 1.3 added RV-1 to RV-14. Where a
+cover is still missing, the row says so.
 
 First review
 ------------
@@ -456,3 +456,77 @@ case, the fix in the release and the run that covers it:
      - ``make gating-checks``, ``make gating-checks-selftest`` (write gate
        held open) and ``make gating-checks-survivors`` (flow 3's enable held
        high; flow 24's gate clock inverted).
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan for release 1.3 keeps each level of ``error_toggle`` for at least two
+``lclk`` cycles by a metal-only ECO on the 1.2 layout, built from spare cells.
+It was reviewed by reading, for ordinary operation, limits, errors and mode
+changes, spare capacity, hold on the rewired paths, resets, scan, and the lock
+with a second sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-10
+     - At the bench's ``core_clk`` of 12.0 ns every 12.8 ns level holds a
+       core edge in a simulation without delays, and an underrun in
+       mid-container cannot occur, so the 1.2 RTL and the patched RTL give
+       the same ``LINE_ERRORS`` and a hold-bit mutant survives.
+     - serious
+     - A rule check bound to the lane transmitter, with a bench of wide
+       strobes and underruns; an end-to-end count with ``core_clk`` at 20 ns
+       and pairs at 20 core phases; a fault in the ECO configuration that
+       restores the 1.2 transmitter and must fail the bench.
+     - Run record Line error toggle (57 of 75 on 1.2, 75 of 75 patched;
+       hold-bit and pending-bit mutants fail); ``make eco-toggle-checks``,
+       ``make eco-toggle-netlist`` and their must-fail runs; the ECO
+       configuration's fault.
+   * - RV-11
+     - Pairs meet only with ``core_clk`` slower than ``lclk``, and then two
+       core cycles exceed 25.6 ns, so the claim of two core cycles fails
+       where the reason applies. The interface said that every early strobe
+       is counted, which a long burst no longer gives.
+     - moderate
+     - The specification (sections Errors and Counters) and the interface
+       state the core clock range (one period plus aperture up to about
+       24 ns, two cycles at 12.0 ns), the bursts counted in full and the
+       loss of a longer one.
+     - Transmitter bench: bursts of 4 and 7 events give 3 and 5 changes as
+       stated; end-to-end count at 20 ns.
+   * - RV-12
+     - A tie cell gives its net no diffusion area, so a dead input tied
+       through 141 um of met1 or met2, or 62 um of met3 or met4, fails the
+       antenna ratio, and the flow's only repair is a new buffer.
+     - moderate
+     - The old logic keeps its inputs on their driven nets; the ECO's nets
+       are routed on met1 to met3; the stage runs the antenna pin check on
+       its DEF and stops on any pin.
+     - ECO stage (run record Release 1.3 ECO): 0 antenna violations in the
+       router's check, 0 pins in the own check; sign-off's antenna check.
+   * - RV-13
+     - The router also reroutes neighbours and clock trunks, and a frozen
+       table of base layers, pins, outline and ports passes an ECO that
+       rerouted the ``lclk`` trunk.
+     - moderate
+     - Every other net is held as special wiring while the ECO's nets are
+       routed; the frozen table keeps the clock trees and met1 to met5 with
+       their vias except exactly the ECO's 18 nets, and a goal caps
+       ``nets_rerouted`` at 18.
+     - Sign-off of the ECO configuration: frozen 17 of 17 items,
+       ``nets_rerouted`` 18.
+   * - RV-14
+     - One configuration's bench, coverage and mutants took 594 s of CI's
+       1,040 s, so both would take about 1,634 s.
+     - moderate
+     - CI's bench step runs the ECO configuration on the patched copy in
+       place of the base's, whose RTL and bench are locked; the base's bench
+       runs in ``make signoff``.
+     - CI (``make ci``, step ``eco-bench``).

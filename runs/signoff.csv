@@ -17,3 +17,21 @@ osm_top,setup_slack_ns,0.194795
 osm_top,synth_cells,31621
 osm_top,timed_endpoints,37816
 osm_top,wire_length_um,2.70243e+06
+osm_top-eco,bench_cycles,65536
+osm_top-eco,bench_payload_pct,100
+osm_top-eco,bench_window_end_ns,1.06263e+06
+osm_top-eco,bench_window_start_ns,276197
+osm_top-eco,cell_area_um2,445058
+osm_top-eco,core_area_um2,6.3075e+06
+osm_top-eco,die_area_um2,6.38231e+06
+osm_top-eco,excepted_endpoints,794
+osm_top-eco,exceptions,26
+osm_top-eco,hold_slack_ns,0.120997
+osm_top-eco,max_delays_ns,12
+osm_top-eco,multicycles,-1
+osm_top-eco,period_ns,12
+osm_top-eco,power_mw,67.3252
+osm_top-eco,setup_slack_ns,0.194795
+osm_top-eco,synth_cells,31751
+osm_top-eco,timed_endpoints,37922
+osm_top-eco,wire_length_um,2.70438e+06
