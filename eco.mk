@@ -16,7 +16,7 @@ ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v tests/*.sv tests/
 
 .PHONY: eco eco-src eco-synth eco-plan eco-netlist eco-held eco-route eco-splice eco-final eco-antenna eco-gds \
     eco-equiv eco-timing eco-picture eco-layout eco-bench eco-signoff eco-own-checks eco-toggle-checks \
-    eco-toggle-checks-selftest eco-toggle-netlist eco-toggle-netlist-selftest
+    eco-toggle-checks-selftest eco-toggle-netlist eco-toggle-netlist-selftest eco-handoff
 
 # The ECO's stamps and logs stay in its own folder
 eco-%: STAMPS = $(ECO_BUILD)/stamps
@@ -128,6 +128,11 @@ eco-toggle-netlist-selftest: eco-src
 	    grep -F "[line_errors_slow_core]" $(ECO_BUILD)/toggle_netlist_case.log || \
 	    { cat $(ECO_BUILD)/toggle_netlist_case.log; echo "toggle-netlist-checks: the run failed without a short level and a wrong count"; exit 1; }
 	@echo "toggle-netlist-checks: the release 1.2 netlist was caught"
+
+# Hand-off views from the ECO database, with the lane table
+eco-handoff: eco-layout
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff FLOW_BUILD=$(ECO_FLOW) \
+	    HANDOFF_BUILD=$(ECO_BUILD)/handoff OWN_BUILD=$(ECO_BUILD)/signoff_own
 
 # The ECO configuration's whole sign-off
 eco-signoff: eco-layout

@@ -9,6 +9,14 @@ is one flat level in the sky130 high-density library, 3,571.44 by 1,787.04 um,
 and every signal pin is on its south edge, facing the framer, the aggregator
 and the fabric.
 
+Release 1.3 is a metal-only ECO of release 1.2: the lane transmitter's
+``error_toggle`` now changes at most once in two ``lclk`` cycles, built from
+nine spare cells and 20 rerouted nets. Cells, placement, pins, clock trees and
+every other wire are those of release 1.2, so the figures below hold for both
+releases; the ECO's own sign-off gave the same slack, power, trees and lane
+spread (run record Release 1.3 ECO). The views to integrate are those built
+from the ECO database (``make eco-handoff``, in ``build/eco/handoff``).
+
 Release 1.2 gates the clocks of the nine SRAMs' ports and of four idle
 register groups, which takes the power in the workload from 113.2 to 67.3 mW
 at tt, and keeps the function, the ports, the floorplan, the spare cells, the
@@ -548,6 +556,11 @@ To make a change with spares:
    of the domain's tree and the reset from the domain's reset net at the
    nearest flip-flop of that domain.
 4. Reroute the changed nets on met1 to met4 and run sign-off again.
+
+Release 1.3 took nine spares this way (``make eco``): seven from
+``spare_lane_line_0``, two from ``spare_fifo_line_0`` and the buffer of
+``spare_fifo_core_0``. The spare cell table marks them as in use, so a later
+change starts from the cells left.
 
 A flip-flop taken from the spares is not on a scan chain, so scan does not
 test it. Note that the spare flip-flops' clock pins are tied, so the flow's
