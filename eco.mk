@@ -16,7 +16,7 @@ ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v tests/*.sv tests/
 
 .PHONY: eco eco-src eco-synth eco-plan eco-netlist eco-held eco-route eco-splice eco-final eco-antenna eco-gds \
     eco-equiv eco-timing eco-picture eco-layout eco-bench eco-signoff eco-own-checks eco-toggle-checks \
-    eco-toggle-checks-selftest eco-toggle-netlist eco-toggle-netlist-selftest eco-handoff
+    eco-toggle-checks-selftest eco-toggle-netlist eco-toggle-netlist-selftest eco-handoff eco-spef
 
 # The ECO's stamps and logs stay in its own folder
 eco-%: STAMPS = $(ECO_BUILD)/stamps
@@ -82,12 +82,16 @@ eco-timing: eco-final
 	    $(call stage,eco_paths_$(side)_$(corner),$(SETUP) scripts/eco_paths.tcl $(TIMED_TCL) $(FUNC_SDC) $(if $(filter base,$(side)),$(BASE_FLOW),$(ECO_FLOW))/10_fill.odb,$(ECO_BUILD)/paths/$(side)_$(corner).txt,FLOW_BUILD=$(if $(filter base,$(side)),$(BASE_FLOW),$(ECO_FLOW)) ECO_CORNER=$(corner) ECO_TABLE=$(ECO_BUILD)/paths/$(side)_$(corner).txt $(PNR_RUN) scripts/eco_paths.tcl)$(newline)))
 	python3 scripts/eco_paths_table.py $(ECO_BUILD)/paths $(ECO_CORNERS)
 
+# Parasitics of the ECO database at ss, tt and ff, one corner to a session
+eco-spef: eco-final
+	$(foreach corner,ss tt ff,$(call stage,eco_spef_$(corner),flow/handoff_corner.tcl flow/handoff_spef.tcl $(ECO_FLOW)/10_fill.odb,$(ECO_FLOW)/spef/osm_top.$(corner).spef,FLOW_BUILD=$(ECO_FLOW) HANDOFF_BUILD=$(ECO_FLOW)/spef HANDOFF_CORNER=$(corner) $(PNR_RUN) flow/handoff_spef.tcl)$(newline))
+
 # Layout picture of the lane's corner, with the spares that the ECO took and its nets marked
 eco-picture: eco-final
 	@mkdir -p $(ECO_BUILD)/layout
 	$(call stage,eco_picture,scripts/eco_picture.tcl $(ECO_FLOW)/10_fill.def $(ECO_BUILD)/eco_plan.tcl,$(ECO_BUILD)/layout/eco.png,env PICTURE_DEF=$(ECO_FLOW)/10_fill.def PICTURE_VIEWS=$(ECO_FLOW)/views PICTURE_PNG=$(ECO_BUILD)/layout/eco.png ECO_BUILD=$(ECO_BUILD) $(PICTURE_RUN) scripts/eco_picture.tcl)
 
-eco-layout: eco-antenna eco-gds eco-equiv eco-timing eco-picture
+eco-layout: eco-antenna eco-gds eco-spef eco-equiv eco-timing eco-picture
 
 eco: eco-layout
 
