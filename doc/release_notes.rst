@@ -1,6 +1,176 @@
 Cuxhaven-OSM release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 changes one function of release 1.2 by a metal-only ECO on the
+1.2 layout, built from the spare cells of release 1.1, as a block whose base
+layers are on masks is changed. ``error_toggle`` of the lane transmitter now
+changes at most once in any two ``lclk`` cycles (specification, sections
+Errors and Counters; design review, section Review of the release 1.3 plan).
+The frozen RTL, testbench and scripts of release 1.2 are unchanged: ``make``
+rebuilds the 1.2 database from them, applies the RTL and bench change of
+``eco/`` to a copy, and runs the ECO as a stage on the routed database. The
+ECO has its own sign-off configuration, ``signoff/osm_top_eco.toml``
+(``osm_top-eco``), with the same locked limits.
+
+Reason
+~~~~~~
+
+``LINE_ERRORS`` counts the changes of ``error_toggle`` after a two-flop
+synchronizer, so each level must last two ``core_clk`` cycles. In release
+1.2 the toggle flipped once for each event, one a cycle, so a strobe held
+high for three cycles gave a level of 12.8 ns, which the core sees only
+because ``lclk`` is slower than ``core_clk``. With ``core_clk`` at 20 ns the
+1.2 RTL counted 57 of 75 early strobes (run record Line error toggle).
+
+What changed from 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``eco/lane_tx_error_toggle.patch`` gives the two flops of ``error_backlog``
+  a new meaning: bit 0 holds the toggle for the cycle after a change, and bit
+  1 keeps one event that waits. No flip-flop is added, and full scan stays
+  full. Each level lasts at least 25.6 ns, which covers any ``core_clk``
+  period up to about 24 ns for an isolated event. A burst of up to three
+  events in consecutive cycles is counted in full; a longer one of n events
+  loses (n - 3) / 2, rounded up.
+- ``eco/line_errors_bench.patch`` adds to the bench copy's ``sweep_core`` run
+  50 slots at a 20 ns ``core_clk`` with strobes held two and three cycles
+  wide, at 20 core phases, and compares ``LINE_ERRORS`` with what it drove.
+  A rule check bound to the lane transmitter (``make eco-toggle-checks``) and
+  to the two toggle flops of the ECO netlist (``make eco-toggle-netlist``)
+  holds every level to two cycles. Each fails on the 1.2 design, and the ECO
+  configuration's fault restores the 1.2 transmitter and fails the bench.
+- ``make eco`` finds the three registers and the two event nets of the old
+  logic by query, takes nine spares, rewires them in place, routes only the
+  20 touched nets on met1 to met3 while every other wire is held, and writes
+  the DEF, GDS, netlist, extracted timing and a picture
+  (``doc/images/osm_top_eco.png``). No cell is added, removed, moved or
+  resized, fill and decap included. The ECO netlist is proved equal to the
+  patched RTL.
+- ``make signoff`` signs off the rebuilt 1.2 layout with
+  ``signoff/osm_top.toml`` and the own checks, then the ECO layout with
+  ``signoff/osm_top_eco.toml`` and the own checks on its database. CI's bench
+  step runs the ECO configuration on the patched copy.
+
+Cells and nets
+~~~~~~~~~~~~~~
+
+============================= ======= ====================================
+Spare                         Kind    Function
+============================= ======= ====================================
+``spare_fifo_core_0_buf_0``   buf_4   underrun, buffered for the long wire
+``spare_lane_line_0_nor2_0``  nor2_2  no event and nothing waiting
+``spare_lane_line_0_nand2_0`` nand2_2 some event or one waiting
+``spare_lane_line_0_a21oi_0`` a21oi_2 change now (next hold bit)
+``spare_lane_line_0_nand2_1`` nand2_2 not both of waiting and underrun
+``spare_fifo_line_0_a21oi_0`` a21oi_2 two or more of the three
+``spare_lane_line_0_mux2_0``  mux2_2  next waiting bit
+``spare_lane_line_0_inv_0``   inv_2   toggle inverted
+``spare_fifo_line_0_mux2_0``  mux2_2  next toggle
+============================= ======= ====================================
+
+The 20 nets are the toggle and the two backlog bits, the two event nets, the
+nine new nets of the spares' outputs, the three old next-state nets, which
+lost their flops and keep their drivers, and the three tie nets that lost
+the spares' inputs. The old logic's ten cells stay in place with their
+inputs on their driven nets. The 17 nets with more than one pin took 2,496 um
+of wire on met1 to met3 (none on met4) and 258 vias.
+
+Timing of the touched paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack in ns into the three registers, functional mode, extracted
+wires (run record Release 1.3 ECO gives the paths out of them too):
+
+====== ================= ========= ======== ========= ========
+Corner Register          Setup 1.2 Hold 1.2 Setup 1.3 Hold 1.3
+====== ================= ========= ======== ========= ========
+ss     ``error_toggle``  5.004     1.217    3.808     2.093
+ss     ``error_backlog`` 5.628     1.187    4.267     1.868
+tt     ``error_toggle``  8.695     0.585    8.098     1.034
+tt     ``error_backlog`` 9.003     0.556    8.319     0.919
+ff     ``error_toggle``  10.154    0.342    9.700     0.617
+ff     ``error_backlog`` 10.330    0.326    9.929     0.551
+====== ================= ========= ======== ========= ========
+
+Figures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+From the sign-off of the ECO layout in the configuration ``osm_top-eco`` and
+the own checks on the same database, at commit 4172722 (run record Release
+1.3 ECO).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Target
+     - Required
+     - Measured
+   * - Metal-only change
+     - no cell added, removed, moved or resized; other wiring kept
+     - 0 of each; 20 nets rerouted, all of them the ECO's (frozen check,
+       17 of 17 items)
+   * - Lane event toggles
+     - each level at least two ``lclk`` cycles
+     - no short level on the patched RTL or the ECO netlist; 75 of 75 early
+       strobes counted at a 20 ns ``core_clk``
+   * - Power in the workload run, tt
+     - at most 85 mW (project goal)
+     - 67.33 mW
+   * - Setup and hold, both modes, ss, tt and ff
+     - at least 0
+     - func +0.195 ns setup (ss), +0.121 ns hold (ff), shift +2.181 ns
+       setup (ss), +0.132 ns hold (ff), TNS 0
+   * - ``core_clk`` tree at ss, SRAM pins among the sinks
+     - skew 0.6 ns, insertion 3.5 ns
+     - 0.393 ns, 2.829 ns
+   * - ``lclk`` tree at ss
+     - skew 0.5 ns, insertion 3.0 ns
+     - 0.080 ns, 1.144 ns
+   * - Lane data and control against ``tx_fclk``
+     - within +-0.6 ns at ss and ff
+     - -0.173 to -0.085 ns (ss), -0.079 to -0.065 ns (ff)
+   * - Outline and utilization
+     - 2:1, 45%
+     - 45.08%
+   * - Static IR drop
+     - 3% per rail
+     - 0.039% on ``VDD`` and 0.028% on ``VSS`` (estimate)
+   * - Coverage (patched RTL)
+     - 90% of lines and branches
+     - lines 98.09%, branches 97.12%
+   * - Mutants (patched RTL)
+     - 85% overall, 70% in control logic
+     - 28 of 30 (93.3%) overall, 15 of 20 (75%) in control logic
+   * - Scan shift and reset of the ECO netlist
+     - every chain shifts; no control output unknown after reset
+     - all eight chains; reset check passes
+
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The open items of release 1.2 stay open. An early strobe that meets an
+underrun is reached only in the transmitter's own bench, because the whole
+design's bench cannot tell an underrun at the ports. The workload has no
+error event, so the rule check sees only ``idle_toggle`` there. Sign-off's
+draw put no mutant into the new logic; hold-bit and pending-bit mutants,
+tried by hand, fail the bench. The netlist runs have no delays, so a level
+shortened by a glitch would not be seen. The bench's twelve runs take about
+54 s in Verilator, over the 40 s that sign-off asks for.
+
+Rebuilding releases 1.2, 1.1 and 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At release 1.3, ``make signoff`` rebuilds the 1.2 database and signs it off
+with ``signoff/osm_top.toml`` before the ECO runs on it. To rebuild release
+1.2 alone, check out commit 7c7fc94 and run ``make signoff`` in a clean
+clone. Releases 1.1 (commit f785b6d) and 1.0 (commit e4e8755) are rebuilt in
+the same way; each commit's sign-off compares its figures with its own
+``runs/signoff.csv``.
+
 Release 1.2
 -----------
 
