@@ -173,6 +173,33 @@ in the records.
      - 0
      - 45.08% utilization, 67.32 mW
      - 7c7fc94, SIGNOFF PASS in both runs
+   * - line_error_toggle
+     - rule check and end-to-end count
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 57 of 75 counted on 1.2, 75 of 75 patched
+     - b21ec4e (tests), 37859cc (patch)
+   * - release_1_3_eco, first layout
+     - ECO, sign-off without function and project
+     - +0.19 (sign-off)
+     - 0.00
+     - +0.12 (ff)
+     - 0
+     - 0
+     - electrical failed at the underrun's driver
+     - 7b9f441
+   * - release_1_3_eco
+     - ECO, sign-off without the decks, recorded
+     - +0.19 (sign-off)
+     - 0.00
+     - +0.12 (ff)
+     - 0
+     - 0 (first layout)
+     - 45.08% utilization, 67.33 mW, 20 nets rerouted
+     - 4172722
 
 Records:
 
@@ -211,6 +238,12 @@ Records:
   1.2 layout and its power against the estimate.
 - ``release_1_2.rst``: the two whole runs of release 1.2 at commit 7c7fc94,
   the rebuild of its database from a clean clone, and CI.
+- ``line_error_toggle.rst``: the rule check and the end-to-end count that
+  show the release 1.2 toggle's short levels, failing before the patch and
+  passing after it.
+- ``release_1_3_eco.rst``: the ECO stage on the 1.2 layout, its first
+  attempt's electrical miss and the buffer that mended it, the touched paths
+  before and after, and the ECO configuration's sign-off.
 - ``signoff.csv``: the main figures, written by sign-off's ``--record`` (with
   ``--only`` it renews those groups' figures) and compared by its record
   check.
