@@ -13,7 +13,11 @@ The frozen RTL, testbench and scripts of release 1.2 are unchanged: ``make``
 rebuilds the 1.2 database from them, applies the RTL and bench change of
 ``eco/`` to a copy, and runs the ECO as a stage on the routed database. The
 ECO has its own sign-off configuration, ``signoff/osm_top_eco.toml``
-(``osm_top-eco``), with the same locked limits.
+(``osm_top-eco``), with the same locked limits. Release 1.3 is commit
+bf8332f and is signed off: ``make signoff`` from a clean clone ended in
+SIGNOFF PASS for both configurations, and the release run ``signoff run
+signoff/osm_top_eco.toml --release`` at that commit in SIGNOFF PASS, with
+nothing open (run record Release 1.3 sign-off).
 
 Reason
 ~~~~~~

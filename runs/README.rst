@@ -200,6 +200,15 @@ in the records.
      - 0 (first layout)
      - 45.08% utilization, 67.33 mW, 20 nets rerouted
      - 4172722
+   * - release_1_3
+     - make signoff (both configurations), clean clone, and release run
+     - +0.19 (sign-off)
+     - 0.00
+     - +0.12 (ff)
+     - 0
+     - 0
+     - 45.08% utilization, 67.33 mW, 20 nets rerouted
+     - 532c50b and bf8332f, SIGNOFF PASS in all three runs
 
 Records:
 
@@ -244,6 +253,9 @@ Records:
 - ``release_1_3_eco.rst``: the ECO stage on the 1.2 layout, its first
   attempt's electrical miss and the buffer that mended it, the touched paths
   before and after, and the ECO configuration's sign-off.
+- ``release_1_3.rst``: ``make signoff`` of both configurations and the
+  release run of release 1.3 from a clean clone, the hand-off views of the
+  ECO database, and CI.
 - ``signoff.csv``: the main figures, written by sign-off's ``--record`` (with
   ``--only`` it renews those groups' figures) and compared by its record
   check.
