@@ -23,7 +23,11 @@ files=("$rtl_dir/osm_pkg.sv")
 for file in "$rtl_dir"/*.sv; do
     [ "$(basename "$file")" = osm_pkg.sv ] || files+=("$file")
 done
-gatesyn ref --top osm_top --lib "$work/in/cells.lib" --lib "$work/in/sky130_sram_2kbyte_1rw1r_32x512_8.lib" \
+defines=()
+for define in ${OSM_DEFINES:-}; do
+    defines+=(-D "$define")
+done
+gatesyn ref --top osm_top "${defines[@]}" --lib "$work/in/cells.lib" --lib "$work/in/sky130_sram_2kbyte_1rw1r_32x512_8.lib" \
     --lib "$work/in/sky130_sram_1kbyte_1rw1r_8x1024_8.lib" --remove-port scan_out \
     --findings "$work/findings.txt" -o "$work/in/ref.v" "${files[@]}" > "$work/ref.log" 2>&1
 

@@ -1,4 +1,4 @@
-# osm_top synthesis
+# osm_top synthesis, for each configuration
 
 # Arguments: output folder, SRAM view folder, RTL folder
 lassign $argv out_dir views_dir rtl_dir
@@ -35,6 +35,12 @@ set units {osm_ahb_slave osm_regs osm_ingress osm_bufmgr osm_pool osm_rate osm_p
     osm_assembler osm_async_fifo osm_lane_tx}
 set_keep_hierarchy $units
 
+# A configuration's defines, as NAME=VALUE words in OSM_DEFINES (osm_top_64: OSM_NUM_FLOWS=64)
+if {[info exists ::env(OSM_DEFINES)]} {
+    foreach define $::env(OSM_DEFINES) {
+        read_rtl -define $define
+    }
+}
 read_rtl -top osm_top $rtl_dir/osm_pkg.sv
 foreach file [lsort [glob $rtl_dir/*.sv]] {
     if {[file tail $file] ne "osm_pkg.sv"} {
