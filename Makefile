@@ -2,7 +2,9 @@
 
 SHELL := /bin/bash
 BUILD := build
-SIGNOFF_CONFIG := signoff/osm_top.toml
+CONFIG ?= osm_top
+include flow/config/$(CONFIG).mk
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 
 .PHONY: all ci lock bench-signoff model model-check vectors activity
 

@@ -5,8 +5,12 @@ include tools/tools.mk
 endif
 include tools/sim.mk
 
-OWN_BUILD ?= build/signoff_own
-FLOW_BUILD ?= build/flow
+CONFIG ?= osm_top
+ifndef CONFIG_BUILD
+include flow/config/$(CONFIG).mk
+endif
+OWN_BUILD ?= $(CONFIG_BUILD)/signoff_own
+FLOW_BUILD ?= $(CONFIG_BUILD)/flow
 CELL_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 FINAL_NETLIST = $(FLOW_BUILD)/10_fill.v
 SCAN_CHAINS = $(FLOW_BUILD)/scan_chains.txt
@@ -43,7 +47,7 @@ own-checks-selftest:
 signoff:
 	$(MAKE) --no-print-directory -f flow/Makefile flow layout
 	@status=0; \
-	signoff run signoff/osm_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(CONFIG_BUILD)/signoff/full || status=1; \
 	$(OWN_MAKE) own-checks || status=1; \
 	$(OWN_MAKE) sram-paths || status=1; \
 	exit $$status
@@ -178,7 +182,7 @@ clock-rule-selftest:
 
 # Slew at every pin of the clock trees at ss, tt and ff in every mode, with the sign-off extraction
 # where it exists
-CLOCK_SPEF_DIR ?= build/signoff/full/parasitics
+CLOCK_SPEF_DIR ?= $(CONFIG_BUILD)/signoff/full/parasitics
 
 clock-slew:
 	@mkdir -p $(OWN_BUILD)
@@ -469,7 +473,7 @@ sram-budget-doc: sram-paths
 	python3 scripts/sram_budget_tables.py $(OWN_BUILD)/sram_paths_ss.rpt $(OWN_BUILD)/sram_paths_ff.rpt doc/integration.rst
 
 # SRAM path slacks and access budget on the final layout, with the sign-off extraction
-SRAM_SPEF_DIR ?= build/signoff/full/parasitics
+SRAM_SPEF_DIR ?= $(CONFIG_BUILD)/signoff/full/parasitics
 
 sram-paths:
 	@mkdir -p $(OWN_BUILD)

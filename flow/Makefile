@@ -2,15 +2,23 @@
 
 include tools/tools.mk
 
-FLOW_BUILD ?= build/flow
-SYNTH_BUILD ?= build/synth
+# Configuration: osm_top (32 flows) or osm_top_64, each in its own build folder
+CONFIG ?= osm_top
+ifndef CONFIG_BUILD
+include flow/config/$(CONFIG).mk
+endif
+OSM_CONFIG := $(CONFIG)
+export OSM_CONFIG OSM_DEFINES
+
+FLOW_BUILD ?= $(CONFIG_BUILD)/flow
+SYNTH_BUILD ?= $(CONFIG_BUILD)/synth
 SYNTH_RTL ?= rtl
 NETLIST ?= $(SYNTH_BUILD)/osm_top.v
 VIEWS = $(FLOW_BUILD)/views
 STAMPS = $(FLOW_BUILD)/stamps
 LOGS = $(FLOW_BUILD)/logs
 FUNC_SDC = constraints/osm_top.func.sdc
-SETUP = flow/setup.tcl
+SETUP = flow/setup.tcl flow/config/$(CONFIG).tcl
 
 export FLOW_BUILD NETLIST
 
@@ -45,7 +53,7 @@ views:
 	$(call stage,views,scripts/macro_views.py,$(MACRO_VIEW_FILES),python3 scripts/macro_views.py $(VIEWS))
 
 synth: views
-	$(call stage,synth,tools/synth.tcl $(FUNC_SDC) $(sort $(wildcard $(SYNTH_RTL)/*.sv)) $(MACRO_VIEW_FILES),$(SYNTH_BUILD)/osm_top.v,$(SYNTH_RUN) $(SYNTH_BUILD) $(VIEWS) $(SYNTH_RTL))
+	$(call stage,synth,tools/synth.tcl flow/config/$(CONFIG).mk $(FUNC_SDC) $(sort $(wildcard $(SYNTH_RTL)/*.sv)) $(MACRO_VIEW_FILES),$(SYNTH_BUILD)/osm_top.v,$(SYNTH_RUN) $(SYNTH_BUILD) $(VIEWS) $(SYNTH_RTL))
 	@cat $(SYNTH_BUILD)/unit_cells.txt
 
 floorplan: synth
@@ -148,10 +156,10 @@ layout: final_timing gds picture unit_picture clock_picture antenna_final
 flow-ci: detail_place
 
 equiv-ci: detail_place
-	$(call stage,equiv,tools/equiv.sh tools/tools.mk $(FLOW_BUILD)/5_detail_place.v $(sort $(wildcard $(SYNTH_RTL)/*.sv)),$(FLOW_BUILD)/equiv.pass,$(EQUIV_RUN) $(FLOW_BUILD)/5_detail_place.v $(SYNTH_BUILD) $(FLOW_BUILD)/equiv.pass $(SYNTH_RTL))
+	$(call stage,equiv,tools/equiv.sh tools/tools.mk flow/config/$(CONFIG).mk $(FLOW_BUILD)/5_detail_place.v $(sort $(wildcard $(SYNTH_RTL)/*.sv)),$(FLOW_BUILD)/equiv.pass,$(EQUIV_RUN) $(FLOW_BUILD)/5_detail_place.v $(SYNTH_BUILD) $(FLOW_BUILD)/equiv.pass $(SYNTH_RTL))
 
 early-ci: detail_place
-	signoff run signoff/osm_top.toml -j 4 --out $(FLOW_BUILD)/signoff_early --early $(FLOW_BUILD)/5_detail_place.def
+	signoff run signoff/$(CONFIG).toml -j 4 --out $(FLOW_BUILD)/signoff_early --early $(FLOW_BUILD)/5_detail_place.def
 
 floorplan-check-ci: detail_place
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/5_detail_place.def

@@ -43,15 +43,53 @@ set gate_drive_limit 2
 # A gate with more registers than this hangs straight on the band spine
 set gate_leaf_limit 40
 
-# Trunk column in the gap between pool bank 1 and the link tables, and the heights of its pairs:
-# the top of the logic band, the channel and the north corridor
-set trunk_x 1528.0
-set trunk_heights {channel 1185.0 north 1700.0}
-set trunk_foot 640.0
+# Trunk, spine heights and region bounds, from the placed macros and the core, so that one plan
+# serves every outline: the trunk up the middle of the gap between pool bank 1 and the link tables,
+# its foot 60 um under the logic band's top, its pairs at the channel's middle and in the north
+# corridor. Sinks above the middle of row 2 belong to the corridor.
+proc macro_box {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "clock plan: no macro $name"
+    }
+    set box [$inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+}
 
-# Sinks above this height belong to the channel or the north corridor
-set band_top 700.0
-set corridor_floor 1400.0
+set plan_row1 {u_pool.g_bank\[0\].u_sram.u_macro u_pool.g_bank\[1\].u_sram.u_macro u_bufmgr.u_link_lo.u_macro
+    u_pool.g_bank\[2\].u_sram.u_macro u_pool.g_bank\[3\].u_sram.u_macro}
+set plan_row2 {u_bufmgr.u_desc.u_macro u_pool.g_bank\[4\].u_sram.u_macro u_bufmgr.u_link_hi.u_macro
+    u_pool.g_bank\[5\].u_sram.u_macro}
+set row1_bottom 1e9
+set row1_top 0.0
+foreach name $plan_row1 {
+    lassign [macro_box $name] x1 y1 x2 y2
+    set row1_bottom [expr {min($row1_bottom, $y1)}]
+    set row1_top [expr {max($row1_top, $y2)}]
+}
+set row2_bottom 1e9
+set row2_top 0.0
+foreach name $plan_row2 {
+    lassign [macro_box $name] x1 y1 x2 y2
+    set row2_bottom [expr {min($row2_bottom, $y1)}]
+    set row2_top [expr {max($row2_top, $y2)}]
+}
+set core_box [[ord::get_db_block] getCoreArea]
+set core_top [expr {double([$core_box yMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set trunk_west [lindex [macro_box u_pool.g_bank\[1\].u_sram.u_macro] 2]
+set trunk_east [lindex [macro_box u_bufmgr.u_link_lo.u_macro] 0]
+
+set trunk_x [expr {double(round(($trunk_west + $trunk_east) / 2.0))}]
+set band_top [expr {floor($row1_bottom / 50.0) * 50.0}]
+set trunk_foot [expr {$band_top - 60.0}]
+set trunk_heights [list channel [expr {5.0 * round(($row1_top + $row2_bottom) / 10.0)}] \
+    north [expr {50.0 * floor(($row2_top + $core_top) / 100.0)}]]
+set corridor_floor [expr {100.0 * floor(($row2_bottom + $row2_top) / 200.0)}]
+puts [format "clock plan: trunk at x %.1f from %.1f, channel pair at %.1f, north pair at %.1f, band top %.1f, corridor floor %.1f" \
+    $trunk_x $trunk_foot [dict get $trunk_heights channel] [dict get $trunk_heights north] $band_top $corridor_floor]
 
 proc um {value} {
     expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}

@@ -11,11 +11,11 @@ link_design osm_top
 source $wire_values
 read_flow_constraints
 
-# Outline: 2:1, 7720 sites by 653 rows of core, the long side along the south edge
+# Outline: 2:1, the configuration's sites and rows of core, the long side along the south edge
 set core_left 10.12
 set core_bottom 5.44
-set core_width [expr {7720 * 0.46}]
-set core_height [expr {653 * 2.72}]
+set core_width [expr {$core_sites * 0.46}]
+set core_height [expr {$core_rows * 2.72}]
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
 set die_width [expr {$core_right + $core_left}]
@@ -72,7 +72,6 @@ set orientation MX
 # the corridor keeps over 100 um, so no row piece beside a macro is under 14 um and no macro
 # needs to stand flush with the core edge.
 set gap 60.0
-set logic_band 700.0
 set halo 10.0
 set row1 [list $bank0 $bank1 $link_low $bank2 $bank3]
 set row2 [list [lindex $descriptors 0] $bank4 $link_high $bank5]
@@ -204,20 +203,20 @@ proc bus {name high low} {
     return $bits
 }
 set groups {}
-lappend groups [list 20.0 10.0 [concat test_mode scan_en [bus scan_in 7 0] [bus scan_out 7 0]]]
-lappend groups [list 260.0 7.36 [concat hclk hresetn hsel [bus haddr 11 0] [bus htrans 1 0] hwrite \
+lappend groups [list [dict get $pin_starts test] 10.0 [concat test_mode scan_en [bus scan_in 7 0] [bus scan_out 7 0]]]
+lappend groups [list [dict get $pin_starts ahb] 7.36 [concat hclk hresetn hsel [bus haddr 11 0] [bus htrans 1 0] hwrite \
     [bus hsize 2 0] [bus hwdata 31 0] hready [bus hrdata 31 0] hreadyout hresp]]
 set flow_bits [llength [get_ports {cli_flow[*]}]]
-lappend groups [list 1150.0 12.88 [concat cli_valid cli_ready [bus cli_data 31 0] \
+lappend groups [list [dict get $pin_starts client] 12.88 [concat cli_valid cli_ready [bus cli_data 31 0] \
     [bus cli_flow [expr {$flow_bits - 1}] 0] cli_last cli_credit [bus cli_credit_flow [expr {$flow_bits - 1}] 0] \
     core_clk core_rst_n]]
 for {set lane 0} {$lane < 4} {incr lane} {
     set low [expr {8 * $lane}]
-    lappend groups [list [expr {2900.0 + 120.0 * $lane}] 5.52 [concat \
+    lappend groups [list [expr {[dict get $pin_starts lanes] + 120.0 * $lane}] 5.52 [concat \
         [bus tx_data [expr {$low + 3}] $low] "tx_fclk\[$lane\]" \
         [bus tx_data [expr {$low + 7}] [expr {$low + 4}]] "tx_ctl\[$lane\]"]]
 }
-lappend groups [list 3420.0 11.04 {lclk lrst_n fr_slot fr_period}]
+lappend groups [list [dict get $pin_starts line] 11.04 {lclk lrst_n fr_slot fr_period}]
 
 set pin_order {}
 set last_x 0.0

@@ -5,6 +5,13 @@ set views $build/views
 set cell_kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set func_sdc constraints/osm_top.func.sdc
 
+# Configuration's layout settings
+set config osm_top
+if {[info exists ::env(OSM_CONFIG)] && $::env(OSM_CONFIG) ne ""} {
+    set config $::env(OSM_CONFIG)
+}
+source flow/config/$config.tcl
+
 set_thread_count 4
 
 # Slow corner only, with the typical SRAM views

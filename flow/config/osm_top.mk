@@ -1,0 +1,4 @@
+# osm_top build settings
+
+CONFIG_BUILD := build
+OSM_DEFINES :=
