@@ -9,6 +9,16 @@ out=${1:?output folder}
 rtl=${2:-rtl}
 mkdir -p "$out"
 
+# take the configuration's defines (OSM_DEFINES, NAME=VALUE words)
+defines=()
+for word in ${OSM_DEFINES:-}; do
+    [[ $word =~ ^[A-Za-z_][A-Za-z0-9_]*=[^=]+$ ]] || { echo "activity: OSM_DEFINES word '$word' is not NAME=VALUE"; exit 1; }
+    defines+=("-D$word")
+done
+if [ ${#defines[@]} -gt 0 ]; then
+    echo "activity: defines ${defines[*]}"
+fi
+
 python3 - "$rtl" > "$out/files.txt" <<'PY'
 import json, sys
 design = json.load(open("design.json"))
@@ -29,7 +39,7 @@ print(runs[0], "+period_ns=%g" % design["clocks"][0]["period_ns"])
 PY
 
 verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+    -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" --x-initial unique --x-assign unique \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -I"$rtl" -Itb/models -Itb \
     --top-module osm_tb --Mdir "$out/obj" -o bench $(cat "$out/files.txt") > "$out/build.log" 2>&1 \
     || { tail -20 "$out/build.log"; echo "activity: build FAILED"; exit 1; }

@@ -9,6 +9,16 @@ engines=${BUFMGR_ENGINES:-verilator sim}
 jobs=${BUFMGR_JOBS:-4}
 mkdir -p "$out"
 
+# take the configuration's defines (OSM_DEFINES, NAME=VALUE words) for both engines
+defines=()
+for word in ${OSM_DEFINES:-}; do
+    [[ $word =~ ^[A-Za-z_][A-Za-z0-9_]*=[^=]+$ ]] || { echo "bufmgr-checks: OSM_DEFINES word '$word' is not NAME=VALUE"; exit 1; }
+    defines+=("-D$word")
+done
+if [ ${#defines[@]} -gt 0 ]; then
+    echo "bufmgr-checks: defines ${defines[*]}"
+fi
+
 # list the sources with the checker ahead of the bench top
 python3 - "$bufmgr" > "$out/files.txt" <<'EOF' || exit 1
 import json, sys
@@ -56,7 +66,7 @@ for engine in $engines; do
     verilator)
         echo "bufmgr-checks: building with Verilator, log in $out/verilator/build.log"
         if ! verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-                -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+                -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" --x-initial unique --x-assign unique \
                 --output-groups 8 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
                 -Itb/models -Itb -Irtl --top-module osm_tb --Mdir "$out/verilator/obj" -o bench \
                 $(cat "$out/files.txt") > "$out/verilator/build.log" 2>&1; then
@@ -73,7 +83,7 @@ for engine in $engines; do
             status=1
             continue
         fi
-        command="$RTL_SIM $(tr '\n' ' ' < "$out/files.txt") --top osm_tb"
+        command="$RTL_SIM ${defines[*]:+${defines[*]} }$(tr '\n' ' ' < "$out/files.txt") --top osm_tb"
         ;;
     *)
         echo "bufmgr-checks: unknown engine $engine"

@@ -11,11 +11,26 @@ out=${1:?output folder}
 rtl=${2:-rtl}
 mkdir -p "$out"
 
+# take the configuration's defines (OSM_DEFINES, NAME=VALUE words) and its flow count
+defines=()
+flows=32
+for word in ${OSM_DEFINES:-}; do
+    [[ $word =~ ^[A-Za-z_][A-Za-z0-9_]*=[^=]+$ ]] || { echo "gating-checks: OSM_DEFINES word '$word' is not NAME=VALUE"; exit 1; }
+    defines+=("-D$word")
+    case $word in
+    OSM_NUM_FLOWS=*) flows=${word#*=} ;;
+    esac
+done
+[[ $flows =~ ^[0-9]+$ ]] || { echo "gating-checks: OSM_NUM_FLOWS '$flows' is not a number"; exit 1; }
+if [ ${#defines[@]} -gt 0 ]; then
+    echo "gating-checks: defines ${defines[*]}, $flows flows"
+fi
+
 build() {
     local name=$1 top=$2
     shift 2
     verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+        -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" --x-initial unique --x-assign unique \
         -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -I"$rtl" -Itb/models -Itb \
         --top-module "$top" --Mdir "$out/$name" -o bench "$@" > "$out/$name.build.log" 2>&1 \
         || { tail -20 "$out/$name.build.log"; echo "gating-checks: $name build FAILED"; return 1; }
@@ -51,14 +66,16 @@ if [ "$runs" != unit ]; then
     "$out/workload/bench" $(cat "$out/workload.plusargs") > "$out/workload.log" 2>&1 || { echo "gating-checks: the workload run exited with an error"; status=1; }
 fi
 
-python3 - "$out" $runs <<'PY' || status=1
+python3 - "$out" "$flows" $runs <<'PY' || status=1
 import re, sys
 out = sys.argv[1]
-wanted = sys.argv[2:]
+flows = int(sys.argv[2])
+wanted = sys.argv[3:]
 # SRAM ports, gates and register groups that each run must report: the bench has two wrappers and one
-# gate; the design nine wrappers, 85 gates (18 SRAM ports, 3 pacer groups, 32 flows' credit state,
-# 32 FIFO words), and 35 register groups checked against reference enables (3 pacer, 32 flows)
-expected = {"unit": (4, 5, 0, "GATING BENCH DONE"), "workload": (18, 85, 35, "BENCH PASS")}
+# gate; the design nine wrappers, 18 + 3 + flows + 32 gates (18 SRAM ports, 3 pacer groups, each
+# flow's credit state, 32 FIFO words), and 3 + flows register groups checked against reference enables
+# (3 pacer, each flow), so 85 gates and 35 groups at 32 flows
+expected = {"unit": (4, 5, 0, "GATING BENCH DONE"), "workload": (18, 18 + 3 + flows + 32, 3 + flows, "BENCH PASS")}
 line = re.compile(r"^GATING (\S+) (\S+) cycles (\d+) pulses (\d+) test_enable (\d+) test_pulses (\d+) mismatches (\d+)$")
 # SRAM port gates sit inside the wrappers, with their own test enables tied low
 sram_gate = re.compile(r"\.u_clk[01]_gate\.")

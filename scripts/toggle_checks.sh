@@ -27,6 +27,20 @@ bench=$(realpath "$bench")
 cd "$root"
 mkdir -p "$out"
 
+# take the configuration's defines (OSM_DEFINES, NAME=VALUE words) for the simulator
+defines=()
+for word in ${OSM_DEFINES:-}; do
+    if ! [[ $word =~ ^[A-Za-z_][A-Za-z0-9_]*=[^=]+$ ]]; then
+        echo "toggle-checks: OSM_DEFINES word '$word' is not NAME=VALUE"
+        echo "toggle-checks: FAIL"
+        exit 1
+    fi
+    defines+=("-D$word")
+done
+if [ ${#defines[@]} -gt 0 ]; then
+    echo "toggle-checks: defines ${defines[*]}"
+fi
+
 # take the simulator command from the make include when the caller gives none
 if [ -z "${RTL_SIM:-}" ]; then
     RTL_SIM=$(printf 'include tools/sim.mk\nprint:\n\t@echo $(RTL_SIM)\n' | make -s -f - print 2>/dev/null)
@@ -121,7 +135,7 @@ for run in $runs; do
     log="$out/$run.log"
     echo "toggle-checks: $run: running, log in $log"
     start=$(date +%s.%N)
-    $RTL_SIM $(cat "$out/$run.files") $(cat "$out/$run.run") > "$log" 2>&1
+    $RTL_SIM "${defines[@]}" $(cat "$out/$run.files") $(cat "$out/$run.run") > "$log" 2>&1
     code=$?
     seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')
     echo "toggle-checks: $run: finished in $seconds s with exit $code"

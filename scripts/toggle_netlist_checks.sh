@@ -23,6 +23,17 @@ done
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$out"
 
+# take the configuration's defines (OSM_DEFINES, NAME=VALUE words), which the bench needs for its sizes
+defines=""
+for word in ${OSM_DEFINES:-}; do
+    if ! [[ $word =~ ^[A-Za-z_][A-Za-z0-9_]*=[^=]+$ ]]; then
+        echo "toggle-netlist-checks: OSM_DEFINES word '$word' is not NAME=VALUE"
+        echo "toggle-netlist-checks: FAIL"
+        exit 1
+    fi
+    defines="$defines-D$word "
+done
+
 fail() {
     echo "toggle-netlist-checks: $1"
     echo "toggle-netlist-checks: FAIL"
@@ -42,6 +53,9 @@ for cell in 'idle_toggle$_DFFE_PN0P_' 'error_toggle$_DFFE_PN0P_'; do
 done
 echo "toggle-netlist-checks: netlist $netlist"
 echo "toggle-netlist-checks: bench $bench"
+if [ -n "$defines" ]; then
+    echo "toggle-netlist-checks: defines $defines"
+fi
 
 # write the simulator command of each run from the make include
 for run in $runs; do
@@ -56,7 +70,7 @@ print(matches[0] + " +period_ns=%g" % design["clocks"][0]["period_ns"])
 PY
     ) || fail "no plusargs for $run"
     printf 'include %s/tools/sim.mk\nprint:\n\t@echo $(call netlist_sim,$(NETLIST),$(FILES),osm_tb,$(PLUSARGS))\n' "$root" |
-        make -s -f - print NETLIST="$netlist" FILES="$bench_files" PLUSARGS="$plusargs" SRAM_MODELS="$sram_models" \
+        make -s -f - print NETLIST="$netlist" FILES="$defines$bench_files" PLUSARGS="$plusargs" SRAM_MODELS="$sram_models" \
         > "$out/$run.command" 2>&1
     [ -s "$out/$run.command" ] || fail "no simulator command from tools/sim.mk"
     for library in $(grep -o -- '-v [^ ]*' "$out/$run.command" | cut -c4-); do

@@ -122,6 +122,18 @@ module osm_gating_flow_check #(
   end
 endmodule
 
+// Each flow's gated clock, gathered from the credit state's generate blocks
+// by name, so that the check follows NUM_FLOWS.
+module osm_gating_flow_clocks #(
+  parameter int FLOWS = 32
+) (
+  output logic [FLOWS-1:0] clocks
+);
+  for (genvar f = 0; f < FLOWS; f++) begin : g_clock
+    assign clocks[f] = g_flow[f].flow_clk;
+  end
+endmodule
+
 // macro pins against the port selects, closed while the test enable is high
 bind osm_sram_32x512 osm_gating_pulses #(.CLOSED_IN_TEST(1'b1)) u_check_port0 (
   .clk(clk), .gated_clk(u_macro.clk0), .select(!u_macro.csb0), .test_enable(test_enable), .what("sram_port0")
@@ -146,18 +158,9 @@ bind osm_pacer osm_gating_pacer_check u_check_groups (
   .clk(clk), .acc_clk(acc_clk), .count_clk(count_clk), .stage_clk(stage_clk), .boundary(boundary),
   .add_state(state == ST_ADD), .grant(grant), .advance(advance), .cnt_wr_en(cnt_wr_en), .test_enable(test_enable)
 );
+bind osm_credit_state osm_gating_flow_clocks #(.FLOWS(NUM_FLOWS)) u_flow_clocks (.clocks());
 bind osm_credit_state osm_gating_flow_check #(.FLOWS(NUM_FLOWS)) u_check_flows (
-  .clk(clk),
-  .flow_clk({
-    g_flow[31].flow_clk, g_flow[30].flow_clk, g_flow[29].flow_clk, g_flow[28].flow_clk,
-    g_flow[27].flow_clk, g_flow[26].flow_clk, g_flow[25].flow_clk, g_flow[24].flow_clk,
-    g_flow[23].flow_clk, g_flow[22].flow_clk, g_flow[21].flow_clk, g_flow[20].flow_clk,
-    g_flow[19].flow_clk, g_flow[18].flow_clk, g_flow[17].flow_clk, g_flow[16].flow_clk,
-    g_flow[15].flow_clk, g_flow[14].flow_clk, g_flow[13].flow_clk, g_flow[12].flow_clk,
-    g_flow[11].flow_clk, g_flow[10].flow_clk, g_flow[9].flow_clk, g_flow[8].flow_clk,
-    g_flow[7].flow_clk, g_flow[6].flow_clk, g_flow[5].flow_clk, g_flow[4].flow_clk,
-    g_flow[3].flow_clk, g_flow[2].flow_clk, g_flow[1].flow_clk, g_flow[0].flow_clk
-  }),
+  .clk(clk), .flow_clk(u_flow_clocks.clocks),
   .flush_apply(flush_apply), .issue_hit(issue_hit), .reserve_hit(reserve_hit), .unreserve_hit(unreserve_hit),
   .discard_hit(discard_hit), .release_hit(release_hit), .test_enable(test_enable)
 );
