@@ -29,6 +29,19 @@ set plan_spans {leaf 220.0 gated_leaf 220.0 branch 600.0 tap 1e9}
 # Spine segment driven by one pair, in um
 set spine_segment 700.0
 
+# Net bounds that keep every tree pin under the clock-path transition limit at ss: a root pair's
+# net reaches at most 900 um to its side's centre pair, and where the side's large gates would
+# stretch it further they get a root pair of their own; a gates pair whose net would span over
+# 700 um is split in two; a buffer beside a gate takes two loads only within 400 um of the gate,
+# and a tap of a gate's tree further out than that stands halfway towards it. In the logic band, a
+# spine's loads past its first segment hang on a second pair beside the first where they all lie
+# within 1,000 um, so that they sit no deeper than the rest of the band.
+set root_reach 900.0
+set large_root_span 900.0
+set gates_span 700.0
+set drive_pair_reach 400.0
+set band_beside 1000.0
+
 # A gate with at most this many registers drives them itself, as the largest gate
 set gate_direct_limit 12
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
@@ -191,6 +204,13 @@ proc bisect {items limit {span 1e9}} {
     concat [bisect [lrange $sorted 0 [expr {$split - 1}]] $limit $span] [bisect [lrange $sorted $split end] $limit $span]
 }
 
+# Width plus height of the box around located items {item x y}
+proc span_of {items} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
 proc centroid_of {items} {
     set x 0.0
     set y 0.0
@@ -286,14 +306,39 @@ proc plan_gated {iterm} {
     if {[llength $loads] > $::gate_drive_limit} {
         set loads [plan_group clk_branch_$name branch $loads $::branch_fanout]
     }
+    lassign [inst_center $gate] x y
     if {[llength $loads] > $::gate_drive_limit} {
         set loads [plan_group clk_tap_$name branch $loads $::tap_fanout]
+        set moved {}
+        foreach load $loads {
+            lassign $load iterm lx ly
+            if {abs($lx - $x) + abs($ly - $y) > $::drive_pair_reach} {
+                set lx [expr {($lx + $x) / 2.0}]
+                set ly [expr {($ly + $y) / 2.0}]
+                [$iterm getInst] setLocation [um $lx] [um $ly]
+            }
+            lappend moved [list $iterm $lx $ly]
+        }
+        set loads $moved
     }
 
     # The gate drives buffers beside it, each of which takes the wire to at most two loads
-    lassign [inst_center $gate] x y
     set index 0
+    set groups {}
     foreach group [bisect $loads $::drive_fanout] {
+        set far 0
+        foreach load $group {
+            set far [expr {max($far, abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y))}]
+        }
+        if {[llength $group] > 1 && $far > $::drive_pair_reach} {
+            foreach load $group {
+                lappend groups [list $load]
+            }
+        } else {
+            lappend groups $group
+        }
+    }
+    foreach group $groups {
         set drive [plan_cell branch clk_drive_${name}_$index [expr {$x + 6.0 + 6.0 * $index}] $y]
         set net [plan_net clk_drive_${name}_${index}_net]
         [output_of $drive] connect $net
@@ -305,7 +350,7 @@ proc plan_gated {iterm} {
 
 # A spine on the line y from x: loads west and east of x, each side driven by a pair at x, with a
 # repeater pair every segment length further out
-proc plan_spine {name x y input_net loads} {
+proc plan_spine {name x y input_net loads {beside 0.0}} {
     foreach side {west east} {
         set side_loads {}
         foreach load $loads {
@@ -317,14 +362,25 @@ proc plan_spine {name x y input_net loads} {
         set start $x
         set net $input_net
         set segment 0
+        set reach $::spine_segment
         set side_loads [lsort -real -index 3 $side_loads]
         while {[llength $side_loads]} {
             set driver_x [expr {$start + $sign * 10.0}]
-            set net [plan_pair clk_spine_${name}_${side}_$segment $driver_x $y $net clk_spine_${name}_${side}_$segment]
+            set feed $net
+
+            # Drive the loads past the first segment from a second pair beside the first where
+            # they all lie within reach of it, so that they sit no deeper than the others
+            if {$segment == 1 && [lindex $side_loads end 3] <= $beside} {
+                set start $x
+                set driver_x [expr {$x + $sign * 20.0}]
+                set feed $input_net
+                set reach $beside
+            }
+            set net [plan_pair clk_spine_${name}_${side}_$segment $driver_x $y $feed clk_spine_${name}_${side}_$segment]
             set near {}
             set far {}
             foreach load $side_loads {
-                if {[lindex $load 3] <= abs($start - $x) + $::spine_segment} {
+                if {[lindex $load 3] <= abs($start - $x) + $reach} {
                     lappend near $load
                 } else {
                     lappend far $load
@@ -433,26 +489,60 @@ proc plan_core_tree {} {
         lassign [centroid_of $all_loads] side_x -
         set root_net [plan_pair clk_root_band_$side [expr {$pin_x + $offset}] [expr {$pin_y + 8.0}] $port_net clk_trunk_root_band_$side]
         set reach [dict get $::centre_reach $side]
+        set distance [expr {abs($side_x - $pin_x) + abs($band_y - $pin_y)}]
+        set reach [expr {min($reach, $::root_reach / max(1.0, $distance))}]
         set centre_x [expr {$pin_x + $reach * ($side_x - $pin_x)}]
         set centre_y [expr {$pin_y + $reach * ($band_y - $pin_y)}]
         set band_feed [plan_pair clk_trunk_band_$side $centre_x $centre_y $root_net clk_trunk_band_$side]
-        set gate_feed [plan_pair clk_trunk_gates_$side [expr {$centre_x + 10.0}] $centre_y $root_net clk_trunk_gates_$side]
+        set gates_x [expr {$centre_x + 10.0}]
+        set gates_y $centre_y
+        set side_large {}
         foreach gate $large(band) {
             if {($side eq "west") == ([lindex $gate 1] < $pin_x)} {
-                connect_all [list $gate] $root_net
+                lappend side_large $gate
             }
+        }
+        set gate_groups [bisect $side_gates $::gate_group]
+        set group_points [list [list - $gates_x $gates_y]]
+        foreach group $gate_groups {
+            lappend group_points [concat - [centroid_of $group]]
+        }
+        set items [lmap group $gate_groups {concat [list $group] [centroid_of $group]}]
+        set halves [list $items]
+        if {[llength $gate_groups] > 1 && [span_of $group_points] > $::gates_span} {
+            set halves [bisect $items [expr {([llength $gate_groups] + 1) / 2}]]
+        }
+        set feeds {}
+        set part 0
+        foreach half $halves {
+            set name clk_trunk_gates_$side
+            if {[llength $halves] > 1} {
+                append name _$part
+            }
+            lappend feeds [plan_pair $name [expr {$gates_x + 10.0 * $part}] $gates_y $root_net $name]
+            incr part
+        }
+        set root_points [concat [list [list - $pin_x $pin_y] [list - $centre_x $centre_y]] $side_large]
+        if {[llength $side_large] && [span_of $root_points] > $::large_root_span} {
+            set offset [expr {$offset - 12.0}]
+            connect_all $side_large [plan_pair clk_root_large_$side [expr {$pin_x + $offset}] [expr {$pin_y + 8.0}] \
+                $port_net clk_trunk_root_large_$side]
+        } else {
+            connect_all $side_large $root_net
         }
         set offset [expr {$offset - 12.0}]
         set index 0
-        foreach group [bisect $side_gates $::gate_group] {
-            lassign [centroid_of $group] x y
-            connect_all $group [plan_pair clk_spine_gates_${side}_$index $x $y $gate_feed clk_spine_gates_${side}_$index]
-            incr index
+        foreach half $halves gate_feed $feeds {
+            foreach item $half {
+                lassign $item group x y
+                connect_all $group [plan_pair clk_spine_gates_${side}_$index $x $y $gate_feed clk_spine_gates_${side}_$index]
+                incr index
+            }
         }
         dict for {half item} $side_taps {
             lassign $item line_y tap_inputs
             incr taps [llength $tap_inputs]
-            plan_spine band_${side}_$half $side_x $line_y $band_feed $tap_inputs
+            plan_spine band_${side}_$half $side_x $line_y $band_feed $tap_inputs $::band_beside
         }
     }
 

@@ -169,10 +169,29 @@ proc plan_insts {patterns} {
 }
 
 # Balance core_clk in two passes: the branches and the small register gates towards the latest of
-# them, then the leaves below; lclk by its leaves
+# them, then the leaves below; lclk by its leaves. A gate that drives branches is left to its
+# branches, since padding both would delay its registers twice.
 set small_gates {}
 foreach inst [plan_insts {u_ingress.* u_fifo.*}] {
-    if {[string match "*dlclkp*" [[$inst getMaster] getName]]} {
+    if {![string match "*dlclkp*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pending [list [[$inst findITerm GCLK] getNet]]
+    set branches 0
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            } elseif {[string match clk_branch_* [$load getName]]} {
+                incr branches
+            } elseif {[string match clk_drive_* [$load getName]]} {
+                lappend pending [[output_of $load] getNet]
+            }
+        }
+    }
+    if {$branches == 0} {
         lappend small_gates $inst
     }
 }
