@@ -1,8 +1,8 @@
 Cuxhaven-OSM specification
 ==========================
 
-Cuxhaven-OSM maps up to 64 client flows onto one 2.5 Gb/s OTN line in
-192-byte OSU containers. A client aggregator writes 16-byte cells into a
+Cuxhaven-OSM maps 32 or 64 client flows, by configuration, onto one 2.5 Gb/s
+OTN line in 192-byte OSU containers. A client aggregator writes 16-byte cells into a
 shared pool of 768 cells against per-flow credits. Once per control period a
 rate controller turns each flow's buffer fill into a payload count, the number
 of containers that the flow sends in the next period but one. A slot pacer
@@ -15,6 +15,50 @@ The block is one flat level, ``osm_top``, in the sky130 high-density library
 with nine SRAM macros. What is visible at its ports is specified in the
 interface document. This document gives the plan behind it: units, pipelines,
 memories, rate control, resets, clocking and floorplan.
+
+Configurations
+--------------
+
+The block is built in two configurations from the same RTL, top module,
+testbench, constraints and macros. ``osm_top`` is the released design with 32
+flows. ``osm_top_64`` is its derivative with 64 flows in a larger outline, for
+a network with more and smaller clients. The line rate is the same, so the
+average rate per flow is half that of ``osm_top``. The package ``osm_pkg``
+takes ``NUM_FLOWS`` from the define ``OSM_NUM_FLOWS`` where the
+configuration's design file sets it, and is 32 otherwise, so the RTL is never
+copied. You select a configuration with ``make CONFIG=osm_top_64``, and
+``osm_top`` is the default. The table lists everything that differs.
+
+================================= ======================================= =======================================
+Item                              ``osm_top``                             ``osm_top_64``
+================================= ======================================= =======================================
+``NUM_FLOWS``                     32                                      64
+``FW`` (``$clog2(NUM_FLOWS)``)    5                                       6
+``cli_flow``, ``cli_credit_flow`` 5 bits each                             6 bits each
+Ports (pins)                      198                                     200
+Pacer accumulator width           17 bits                                 18 bits
+Define                            none                                    ``OSM_NUM_FLOWS=64``
+Design file                       ``design.json``                         ``designs/osm_top_64.json``
+Sign-off configuration            ``signoff/osm_top.toml``                ``signoff/osm_top_64.toml``
+Cell ceiling (limits)             74,000                                  120,000
+Die area goal (limits)            at most 6,390,000 um2                   at most 7,200,000 um2
+Core                              7,720 sites by 653 rows,                8,100 sites by 685 rows,
+                                  3,551.20 by 1,776.16 um                 3,726.00 by 1,863.20 um
+Die                               3,571.44 by 1,787.04 um (6.382 mm2)     3,746.24 by 1,874.08 um (7.021 mm2)
+Logic band depth                  700 um                                  800 um
+Pin group starts, um (test, AHB,  20, 260, 1,150, 2,900, 3,420            20, 260, 1,210, 3,075, 3,595
+client, lane 0, line)
+Layout and build settings         ``flow/config/osm_top.tcl`` and ``.mk`` ``flow/config/osm_top_64.tcl`` and
+                                                                          ``.mk``
+Build folder                      ``build``                               ``build/osm_top_64``
+================================= ======================================= =======================================
+
+Everything else is the same in both configurations: the clocks and their
+tree targets, the three modes, the constraints of each mode, the macros and
+their places in the rows, the frozen pin order, the port budgets, and every
+sign-off limit other than the cell ceiling and the die area. Section
+Floorplan derives each outline. Figures elsewhere in this document are those
+of ``osm_top`` unless they name ``osm_top_64``.
 
 Units
 -----
@@ -1597,35 +1641,130 @@ Floorplan
 The outline is 2:1 with its long side on the south edge, where the framer,
 the aggregator and the fabric sit. Utilization is standard-cell area without
 taps, fill and decap, plus macro area, over the core area. The spare cells and
-their tie cells count as standard cells. The nine macros
-take 2.398 mm2. At 32 flows the placed logic takes 0.423 mm2, so a core of
-6.307 mm2 (3,551 by 1,776 um, in a die of 3,571 by 1,787 um) gives 44.7%, against the target of 45%.
+their tie cells count as standard cells. The own utilization check
+(``scripts/utilization.py``) measures it so and accepts 42% to 48% around the
+target of 45%. The nine macros take 2.398 mm2 in both configurations.
+Coordinates below are die coordinates.
 
-============= ============================================================
-Band          Contents
-============= ============================================================
-South, 700 um All logic, under the pins that it serves: AHB slave at the
-              west end, ingress and buffer manager, the read mux and its
-              capture register at the pool's centroid, pacer and assembler,
-              then FIFO and lane transmitter toward the lane pins.
-Macro row 1   P0, P1, L0, P2, P3, mirrored so that the read port (port 1,
-              on the macros' north edge in their views) faces the logic.
-Channel 60 um Row 1's write ports and row 2's read ports.
-Macro row 2   D, P4, L1 (above L0), P5, mirrored as row 1.
-North, 118 um Row 2's write ports, along the core edge.
-============= ============================================================
+Outline of ``osm_top``
+~~~~~~~~~~~~~~~~~~~~~~
 
-Macros stand 60 um apart and about 62 um from the core's west and east
-edges, so no row piece is shorter than 14 um and every row gets taps. Each
-macro's top edge lies 0.8 um above a multiple of 6.9 um, which keeps its pins
-on the routing grid. Soft placement blockages cover the macro rows and the
-channels, so that the placer keeps logic in the south band.
+In the trial placement at 32 flows (run record Trial placement) the placed
+logic takes 0.423 mm2, so a core of 6.307 mm2 (3,551 by 1,776 um, in a die of
+3,571 by 1,787 um) gives 44.7%, against the target of 45%. The release 2.0
+layout holds 45.36% in it.
 
-All 198 pins are on met2 along the south edge in the frozen order: test port,
-AHB-Lite, client bus with ``core_clk`` and ``core_rst_n`` at its east end,
-lanes 0 to 3 (each as ``tx_data[8i+3:8i]``, ``tx_fclk[i]``,
-``tx_data[8i+7:8i+4]``, ``tx_ctl[i]``), then ``lclk``, ``lrst_n``,
-``fr_slot`` and ``fr_period``.
+Outline of ``osm_top_64``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline of ``osm_top_64`` is sized from the placed count of the trial
+placement at 64 flows (run record Trial at 64 flows), taken at detailed
+placement before the clock trees. Its 56,760 standard cells take 0.6631 mm2
+and its 637 spare cells 0.0066 mm2. From detailed placement to the final
+layout the cells of ``osm_top`` grew by 6.5%, from 0.4346 to 0.4630 mm2, with
+the clock trees and hold repair (own utilization check on the placed DEF of
+``osm_top`` and on its release 2.0 layout). The final cells of
+``osm_top_64`` are therefore expected to take about 0.713 mm2, and the
+outline follows from that:
+
+========================================= ==================================================
+Step                                      ``osm_top_64``
+========================================= ==================================================
+Cells and macros, expected final          0.713 + 2.398 = 3.112 mm2
+Core at 45%                               6.915 mm2, 3,719 by 1,859 um at 2:1
+Core in whole sites and rows              8,100 sites by 685 rows, 3,726.00 by 1,863.20 um,
+                                          6.942 mm2
+Utilization at detailed placement         44.19%
+Utilization expected in the final layout  about 44.8%
+Die                                       3,746.24 by 1,874.08 um, 7.021 mm2
+Die area goal                             at most 7.200 mm2, which leaves 2.5%
+========================================= ==================================================
+
+The site count (0.46 um a site) is rounded up to 8,100, and 685 rows (2.72 um
+a row) come nearest to 2:1. The die adds the margins of ``osm_top``, 10.12 um
+at the west and east and 5.44 um at the south and north. The utilization at
+detailed placement is the own check's figure on the trial's DEF.
+
+Bands and macros
+~~~~~~~~~~~~~~~~
+
+================== ============================================================
+Band               Contents
+================== ============================================================
+South, 700 um      All logic, under the pins that it serves: AHB slave at the
+(``osm_top``) or   west end, ingress and buffer manager, the read mux and its
+800 um             capture register at the pool's centroid, pacer and assembler,
+(``osm_top_64``)   then FIFO and lane transmitter toward the lane pins.
+Macro row 1        P0, P1, L0, P2, P3, mirrored so that the read port (port 1,
+                   on the macros' north edge in their views) faces the logic.
+Channel 60 um      Row 1's write ports and row 2's read ports.
+Macro row 2        D, P4, L1 (above L0), P5, mirrored as row 1.
+North, 118 um or   Row 2's write ports, along the core edge.
+108 um
+================== ============================================================
+
+The macro stack above the logic band has a fixed height, so the band takes
+what the core height leaves. The stack is macro row 1, the 60 um channel,
+macro row 2 (450.6 um) and a north corridor of at least 100 um. Row 1 takes
+447.7 um in ``osm_top`` and 444.3 um in ``osm_top_64``, because each macro's
+top edge is put on the 6.9 um grid below. The band's depth, the
+configuration's logic band setting, is the core height less the stack,
+rounded down to 50 um:
+
+=========================================== ============== ==============
+Figure                                      ``osm_top``    ``osm_top_64``
+=========================================== ============== ==============
+Core height                                 1,776.16 um    1,863.20 um
+Stack with a corridor of 100 um             1,058.3 um     1,054.9 um
+Core height less the stack                  717.9 um       808.3 um
+Logic band depth                            700 um         800 um
+North corridor                              117.9 um       108.3 um
+Cells and spares at detailed placement      0.4346 mm2     0.6697 mm2
+Cell density of the band at that stage      17.5%          22.5%
+=========================================== ============== ==============
+
+The density is the cells' area over the core width times the band's depth,
+from the placed DEF of ``osm_top`` and of the trial at 64 flows. A band
+deepened with its content, 54% more cell area, would need about 1,080 um, and
+the stack would then end about 270 um above the core. The band of
+``osm_top_64`` therefore grows in width, by the 175 um of the wider core, and
+in density. The pacer and the ingress writer, about twice their size in
+``osm_top``, are placed by the data flow toward their pins.
+
+Macros stand 60 um apart, and the rows are centred, about 62 um
+(``osm_top``) or 149 um (``osm_top_64``) from the core's west and east edges,
+so no row piece is shorter than 14 um and every row gets taps. Each macro's
+top edge lies 0.8 um above a multiple of 6.9 um, which keeps its pins on the
+routing grid. Soft placement blockages cover the macro rows and the channels,
+so that the placer keeps logic in the south band.
+
+Pins
+~~~~
+
+All pins, 198 in ``osm_top`` and 200 in ``osm_top_64``, are on met2 along the
+south edge in the frozen order: test port, AHB-Lite, client bus with
+``core_clk`` and ``core_rst_n`` at its east end, lanes 0 to 3 (each as
+``tx_data[8i+3:8i]``, ``tx_fclk[i]``, ``tx_data[8i+7:8i+4]``, ``tx_ctl[i]``),
+then ``lclk``, ``lrst_n``, ``fr_slot`` and ``fr_period``. The order is the
+same in both configurations, with one more bit in ``cli_flow`` and in
+``cli_credit_flow`` in ``osm_top_64``.
+
+Each group starts at its configuration's setting (section Configurations),
+and its pins follow at a fixed pitch: 10.0 um for the test port, 7.36 um for
+AHB-Lite, 12.88 um for the client bus, 5.52 um within a lane with the lanes
+120 um apart, and 11.04 um for the line. The starts follow one rule, which
+keeps each group above the logic that it serves:
+
+- The test port and AHB-Lite start at 20 and 260 um, at the west end, in both
+  configurations.
+- The client bus ends about 30 um west of the core's middle, so that
+  ``core_clk`` enters next to the middle, where its tree starts. Its last pin
+  is at 1,755.4 um against a middle of 1,785.7 um in ``osm_top``, and at
+  1,841.1 um against 1,873.1 um in ``osm_top_64``.
+- Lane 0 and the line keep the distance of ``osm_top`` from the core's east
+  edge, 661.3 and 141.3 um, rounded to 5 um, so that they stay beside the
+  lane transmitter and the framer capture. In ``osm_top_64`` they start at
+  3,075 and 3,595 um.
 
 Signals use met1 to met4. The power grid has met1 rails, met4 straps and met5
 straps, because met5 carries the chip's power. Each macro's met4 ring is
