@@ -794,9 +794,10 @@ Pacer
 Accumulators
 ^^^^^^^^^^^^
 
-Every flow f has an unsigned accumulator ``acc[f]`` of ``PW + FW - 1`` bits
-(18 at 64 flows, so ``AMAX`` = ``2**18 - 1``). The pacer works through the
-slots of a period in order. For each slot:
+Every flow f has an unsigned accumulator ``acc[f]`` of ``PW + FW - 1`` bits (17
+in ``osm_top`` and 18 in ``osm_top_64``, so ``AMAX`` is ``2**17 - 1`` or
+``2**18 - 1``). The pacer works through the slots of a period in order. For
+each slot:
 
 #. At slot 0, every accumulator is first loaded with ``P - 1``.
 #. Every accumulator adds the flow's current count,
@@ -1703,13 +1704,13 @@ North, 118 um or   Row 2's write ports, along the core edge.
 108 um
 ================== ============================================================
 
-The macro stack above the logic band has a fixed height, so the band takes
-what the core height leaves. The stack is macro row 1, the 60 um channel,
-macro row 2 (450.6 um) and a north corridor of at least 100 um. Row 1 takes
-447.7 um in ``osm_top`` and 444.3 um in ``osm_top_64``, because each macro's
-top edge is put on the 6.9 um grid below. The band's depth, the
-configuration's logic band setting, is the core height less the stack,
-rounded down to 50 um:
+The macro stack above the logic band has a fixed height, so the band takes what
+the core height leaves. The stack is macro row 1, the 60 um channel, macro row
+2 (450.6 um) and a north corridor of at least 100 um. Row 1 takes 447.7 um in
+``osm_top`` and 444.3 um in ``osm_top_64``, because each macro's top edge is
+set 0.8 um above a multiple of 6.9 um (below). The band's depth, the
+configuration's logic band setting, is the core height less the stack, rounded
+down to 50 um:
 
 =========================================== ============== ==============
 Figure                                      ``osm_top``    ``osm_top_64``
@@ -1783,16 +1784,16 @@ A ``decap_12`` has 6.7 um2 of thin-oxide gate, about 56 fF at 8.3 fF/um2, and
 the narrower cells have less in proportion.
 
 The decap cells are placed after global routing and its repair and before
-detailed routing, so the router routes round them and no wire has to move
-for them. They go into alternate rows of the logic band, where the logic
-draws its current. In those rows a gap under 24 sites stays free, and a longer
-gap keeps 8 sites free at each end, next to the logic. The other rows and the
-ends of every gap keep room for post-route repair buffers and antenna diodes.
-The spare cells are placed before global routing, so they hold their sites
-before any decap goes in. In the release 2.0 layout, 44,321 decap cells
+detailed routing, so the router routes round them and no wire has to move for
+them. They go into alternate rows of the logic band, where the logic draws its
+current. In those rows a gap under 24 sites stays free, and a longer gap keeps
+8 sites free at each end, next to the logic. The other rows and the ends of
+every gap keep room for post-route repair buffers and antenna diodes. The spare
+cells are placed before global routing, so they hold their sites before any
+decap goes in. In the release 2.0 layout of ``osm_top``, 44,321 decap cells
 (2.09 nF) fill 29.8% of the band's free sites. The macro rows, the channel and
-the north corridor hold no decap, because no logic stands there. The flow
-stops if the decap falls under 1.76 nF.
+the north corridor hold no decap, because no logic stands there. The flow stops
+if the decap falls under 1.76 nF.
 
 Clock trees
 -----------
@@ -1834,9 +1835,10 @@ Leaves         ``clkbuf_16``        Up to 20 registers within 220 um
 Gate drives    ``clkbuf_16``        Beside each register gate, up to 2 loads each: the
                                     gate's leaves, or for a pacer gate its taps, branches
                                     and leaves
-Trunk          pairs                In the gap between pool bank 1 and the link tables
-                                    (x = 1,528 um): the foot at the top of the band
-                                    (y = 640 um) and the channel pair (y = 1,185 um)
+Trunk          pairs                In the gap between pool bank 1 and the link tables:
+                                    the foot at the top of the band, the channel pair
+                                    and the north pair (section Plan figures from the
+                                    layout)
 Upper spines   pairs                From the foot along the macros' read edge, and from
                                     the channel pair along the channel and the north
                                     corridor, with a repeater pair every 700 um
@@ -1853,17 +1855,17 @@ tap, a branch and a leaf. The three routes have six stages each, so they
 arrive together before any pad. An SRAM gate is reached through the trunk in
 five to nine pairs.
 
-The sizes follow from the transition limit below. At ss the kit's
-``clkinv_16`` reaches 0.22 ns of output transition at about 210 fF and
-``clkbuf_16`` at about 140 fF. With the flow's 0.215 fF/um for clock wires on
-met3, a pair can drive about 800 um of wire and a few inputs, and a
-``clkbuf_16`` about 500 um. The logic band is 1,560 by 700 um and holds 7,400
-sinks, which gives about 220 leaves, 44 branches and 14 taps. The upper spines
-reach up to 1,950 um from the gap, so they need a repeater pair every 700 um.
-At roughly 0.35 to 0.45 ns a stage at ss, six stages give an insertion of
-about 2.4 ns, and the pads then bring every branch to the latest one, which
-adds 0.2 to 0.4 ns. The plan keeps the 3.2 ns target, 0.3 ns under the
-specification's 3.5 ns, so that a later change can add a stage.
+The sizes follow from the transition limit below. At ss the kit's ``clkinv_16``
+reaches 0.22 ns of output transition at about 210 fF and ``clkbuf_16`` at about
+140 fF. With the flow's 0.215 fF/um for clock wires on met3, a pair can drive
+about 800 um of wire and a few inputs, and a ``clkbuf_16`` about 500 um. In
+``osm_top`` the logic band is 1,560 by 700 um and holds 7,400 sinks, which
+gives about 220 leaves, 44 branches and 14 taps. The upper spines reach up to
+1,950 um from the gap, so they need a repeater pair every 700 um. At roughly
+0.35 to 0.45 ns a stage at ss, six stages give an insertion of about 2.4 ns,
+and the pads then bring every branch to the latest one, which adds 0.2 to 0.4
+ns. The plan keeps the 3.2 ns target, 0.3 ns under the specification's 3.5 ns,
+so that a later change can add a stage.
 
 After the tree is placed, the flow times it on placement wires at ss and pads
 every branch and small gate that arrives more than 0.12 ns before the latest
@@ -1872,6 +1874,32 @@ is nearest to the shortfall (``clkbuf_2``, ``clkdlybuf4s15_1``,
 ``clkdlybuf4s25_1`` or ``clkdlybuf4s50_1``). Each SRAM gate is then landed on
 the mean arrival of the registers that talk to its port, by up to three delay
 cells ahead of the gate. It is balanced again on the global routes.
+
+Plan figures from the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan reads the placed macros and the core by query and derives its
+layout figures from them, so one plan serves both outlines. The rules and
+their values, in die coordinates, are:
+
+================ ============================================================ =========== ==============
+Figure           Rule                                                         ``osm_top`` ``osm_top_64``
+================ ============================================================ =========== ==============
+Trunk column x   Middle of the gap between pool bank 1's east edge and link   1,528 um    1,615 um
+                 table L0's west edge, rounded to 1 um
+Band top y       Lowest macro edge of row 1, rounded down to 50 um            700 um      800 um
+Trunk foot y     Band top less 60 um                                          640 um      740 um
+Channel pair y   Middle of the channel, from row 1's top to row 2's bottom,   1,185 um    1,280 um
+                 rounded to 5 um
+North pair y     Middle of the north corridor, from row 2's top to the        1,700 um    1,800 um
+                 core's top, rounded down to 50 um
+Corridor floor y Middle of row 2, rounded down to 100 um. Sinks above it      1,400 um    1,500 um
+                 belong to the north corridor's spine.
+================ ============================================================ =========== ==============
+
+For ``osm_top`` the rules give the values that release 2.0 fixed in the
+plan. The values of ``osm_top_64`` are those that the clock-tree stage
+reported for the trial at 64 flows (run record Trial at 64 flows).
 
 ``lclk`` and ``hclk``
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1887,8 +1915,8 @@ pin that drives taps for its leaves and its two gates.
 Tree figures
 ~~~~~~~~~~~~
 
-On the release layout (commit f61af43), the own clock-tree check measures the
-trees on extracted wires with derates, over every sink:
+On the release layout of ``osm_top`` (commit f61af43), the own clock-tree check
+measures the trees on extracted wires with derates, over every sink:
 
 ========= ====== ========= ============ ============ ============ =====================
 Clock     Sinks  Corner    Earliest, ns Latest, ns   Skew, ns     Target (skew, insertion)
@@ -1963,9 +1991,9 @@ cells and sink clock pins) at ss, tt and ff in every mode, with sign-off's
 parasitics where they are newer than the layout, and fails where one is over
 the mode's limit.
 
-On the release layout, with sign-off's parasitics, the largest clock-path
-transition is 0.208 ns at ss (the west band's centre pair input), 0.128 ns at
-tt and 0.095 ns at ff, in every mode.
+On the release layout of ``osm_top``, with sign-off's parasitics, the largest
+clock-path transition is 0.208 ns at ss (the west band's centre pair input),
+0.128 ns at tt and 0.095 ns at ff, in every mode.
 
 Duty cycle
 ~~~~~~~~~~
@@ -1993,8 +2021,8 @@ high phase at the clock port, at every SRAM clock pin, every register on a
 falling edge and every ``tx_fclk`` port at ss and ff, and fails beyond
 0.25 ns.
 
-On the release layout the distortion is, in ns (negative where the high
-phase at the pin is shorter than at the port):
+On the release layout of ``osm_top`` the distortion is, in ns (negative where
+the high phase at the pin is shorter than at the port):
 
 ============================ ======== ======== ======== ========
 Pins                         Worst ss Best ss  Worst ff Best ff
@@ -2015,8 +2043,9 @@ Power
 The power goal is at most 85 mW at tt (1.80 V, 25 C) in the bench's workload
 run (``+test=workload +seed=1``), as sign-off's power group measures it from
 the routed layout's extraction and that run's gate-level activity, with 3 mW
-added for each SRAM by the limits. Release 1.1 drew 113.2 mW there. The goal
-is the project's own and stands in its sign-off configuration.
+added for each SRAM by the limits, in both configurations. Release 1.1 of
+``osm_top`` drew 113.2 mW there. The goal is the project's own and stands in
+its sign-off configuration.
 
 Where release 1.1's power went, from sign-off's power group (run record
 Power report of release 1.1):
@@ -2098,20 +2127,22 @@ Each group below has one clock gate (``osm_clock_gate``, test enable
 own load conditions, so in a cycle where the gate is open and a register's
 condition is false, the register holds as before.
 
-============================= ===== =================================== =========
-Group                         Flops Gate enable                         High in
-============================= ===== =================================== =========
-Pacer accumulators            544   boundary, ``ST_ADD`` or a grant     3.6%
-Pacer current and next counts 832   advance (a period boundary not cut) 0.03%
-Pacer staged counts           416   the rate pass's count write         0.9%
-Credit state, one gate a flow 640   an event that names the flow, or    1.2%
-                              (20   its flush applying                  (each)
-                              each)
-============================= ===== =================================== =========
+============================= =========== ============== =================================== =========
+Group                         Flops in    Flops in       Gate enable                         High in
+                              ``osm_top`` ``osm_top_64``
+============================= =========== ============== =================================== =========
+Pacer accumulators            544         1,152          boundary, ``ST_ADD`` or a grant     3.6%
+Pacer current and next counts 832         1,664          advance (a period boundary not cut) 0.03%
+Pacer staged counts           416         832            the rate pass's count write         0.9%
+Credit state, one gate a flow 640         1,280          an event that names the flow, or    1.2%
+                              (20 each)   (20 each)      its flush applying                  (each)
+============================= =========== ============== =================================== =========
 
-The event counters (320 flops, 2.0%) are left free: ten gates for about
-1.4 mW, with the goal met without them. The FIFO's 32 word registers were
-gated before release 1.2, on their write pointer.
+The enables' rates are those of the workload run of ``osm_top``. The counts
+of ``osm_top_64`` are those of the trial placement at 64 flows (section
+Estimate for osm_top_64). The event counters (320 flops, 2.0%) are left free:
+ten gates for about 1.4 mW, with the goal met without them. The FIFO's 32
+word registers were gated before release 1.2, on their write pointer.
 
 Gating check
 ~~~~~~~~~~~~
@@ -2129,6 +2160,60 @@ gated port). It fails on a copy of the RTL with a write gate held open and on on
 release 1.2's wrapper, whose gates pass the clock in shift
 (``make gating-checks-selftest``), and on each of the two gating mutants that
 survived sign-off's draw (``make gating-checks-survivors``).
+
+Estimate for ``osm_top_64``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power of ``osm_top_64`` is estimated per class before its layout, from
+sign-off's power group on the release 2.0 layout of ``osm_top`` (whole
+sign-off of commit f61af43, run record Release 2.0 layout), which measured
+69.97 mW at tt in the workload run. Each class is scaled by what grows with
+the flow count:
+
+- The nine SRAMs carry the same line traffic, so their class stays as it is.
+- The flip-flops are scaled group by group. The four gated groups, whose
+  clock pins see few edges, take 0.001 to 0.15 uW a flop in ``osm_top``.
+  Every other flip-flop is free and takes 3.32 uW on average, nearly all of
+  it at its clock pin. Each group's power per flop in ``osm_top``, times its
+  flops in the placed DEF of the trial at 64 flows (run record Trial at 64
+  flows), gives the group's estimate. ``scripts/flop_power_scale.py`` made
+  these counts from the run's per-instance power and the placed DEF of both
+  configurations.
+- The clock trees and their gates scale with their sinks. The ``core_clk``
+  sinks are every flip-flop but the 253 on ``lclk`` and ``hclk``, which do
+  not depend on ``NUM_FLOWS``, plus the 18 SRAM clock pins: 7,419 in
+  ``osm_top`` and 11,180 in ``osm_top_64``.
+- The combinational class scales with the standard cells other than
+  flip-flops at detailed placement: 28,674 in ``osm_top`` and 45,443 in
+  ``osm_top_64``.
+- Leakage (0.14 mW) lies inside the classes above, and 0.143 mW of it is the
+  macros'. The standard cells' share, scaled with their area (1.54 times),
+  adds nothing at this precision.
+
+=============================== ============= ======================== ==============
+Class                           ``osm_top``,  Scaled by                ``osm_top_64``,
+                                mW                                     mW (estimate)
+=============================== ============= ======================== ==============
+SRAMs (27.0 mW from the limits) 33.43         same traffic             33.43
+Flip-flops, gated groups        0.13          2,432 to 4,928 flops     0.28
+Flip-flops, free                17.33         5,222 to 6,487 flops     21.52
+Clock trees and gates           13.11         7,419 to 11,180 sinks    19.76
+Combinational                   5.97          28,674 to 45,443 cells   9.46
+Total                           69.97                                  84.45
+=============================== ============= ======================== ==============
+
+The estimate is about 84.5 mW against the goal of 85 mW, a margin of about
+0.5 mW. The release 3.0 plan expected about 80 mW, because it took every new
+per-flow register to be gated. Of the 1,233 functional flip-flops that
+``osm_top_64`` adds outside the gated groups, 614 are in the pacer's arbiter
+tree, 320 hold the quotas, and 256 are eight one-bit registers of each of
+the 32 more flows (enable, flush request, three flush steps, eligibility,
+round-robin mask and announcement). The 1,233 take about 4.1 mW. Note that every leaf of the trees is a ``clkbuf_16``
+whatever its load (the five ``clkbuf_8`` leaves of the lanes and the framer
+aside), so the trees' power follows the number of leaves. The scaling by
+sinks holds only if the leaves of ``osm_top_64`` fill as well as those of
+``osm_top``. The measured figure of the first sign-off of ``osm_top_64``
+decides the goal, and its run record compares it with this estimate.
 
 Scan
 ----
@@ -2150,7 +2235,7 @@ flop reaches its ``scan_out`` through an AND gate with ``scan_en``, so the
 scan outputs stay at 0 in functional mode even where a chain ends on a flop
 without reset.
 
-The flow stitched these chains in the layout of commit f61af43:
+The flow stitched these chains in the layout of ``osm_top`` of commit f61af43:
 
 ===== ========== =========== =============
 Chain Clock      Flip-flops  Of them spare
@@ -2166,7 +2251,10 @@ Chain Clock      Flip-flops  Of them spare
 ===== ========== =========== =============
 
 The 7,654 flip-flops are the 7,588 functional registers and the 66 spare
-flip-flops.
+flip-flops. In the trial placement of ``osm_top_64`` the same stitching put
+its 11,415 flip-flops, 98 of them spares, into chains of 1,860 or 1,861 on
+``core_clk`` and of 160 and 93 on ``lclk`` and ``hclk`` (floorplan and scan
+check, run record Trial at 64 flows).
 
 The scan shift simulation (``make scan-shift``) shifts a pattern through every
 chain of the final netlist. It also counts the rising edges at both clock pins
@@ -2193,13 +2281,13 @@ Register clock gates (69) pass every edge                     follow their enabl
 The tester pulses exactly one clock domain in each capture cycle. At ss the
 clock reaches the ``hclk`` flip-flops 0.89 to 1.10 ns after the edge at its
 pin, the ``lclk`` flip-flops 1.84 to 2.19 ns and the ``core_clk`` flip-flops
-2.54 to 2.89 ns after it (flow's final clock report of the layout of commit
-f61af43). A value launched on ``lclk`` or ``hclk`` would therefore reach the
-first stage of a ``core_clk`` synchronizer inside its hold window if both
-domains captured on one edge. For this reason the crossings are bounded in
+2.54 to 2.89 ns after it (flow's final clock report of the ``osm_top`` layout
+of commit f61af43). A value launched on ``lclk`` or ``hclk`` would therefore
+reach the first stage of a ``core_clk`` synchronizer inside its hold window if
+both domains captured on one edge. For this reason the crossings are bounded in
 ``capture`` as in ``shift`` (``set_max_delay -ignore_clock_latency 12.0`` and
-``set_false_path -hold``), from each domain's registers to each clock that
-they cross into, and the test patterns must keep the rule.
+``set_false_path -hold``), from each domain's registers to each clock that they
+cross into, and the test patterns must keep the rule.
 
 Each reset port is timed from its own domain's clock, 10 ns after the
 tester's edge at most, with recovery and removal at every flip-flop that it
@@ -2281,15 +2369,17 @@ tie      ``sky130_fd_sc_hd__conb_1``   2       66    Hold the cluster's inputs l
 Clusters are placed on a grid of 200 um tiles. A tile that holds at least 32
 flip-flops of one domain gets a cluster at the median position of those flops,
 named after the unit that owns most of them, and a unit that owns no such tile
-gets one cluster at the median of its flops. In the layout of commit f61af43
-this gives 33 clusters: 29 on ``core_clk`` (10 beside the pacer, 6 beside the
-ingress writer, 5 beside the registers, 4 beside the FIFO's write side, 2
-beside the rate controller and 1 each beside the buffer manager and the
-assembler), 2 on ``lclk`` (the FIFO's read side and the lane transmitter) and
-2 on ``hclk`` (the AHB-Lite slave). The 429 cells take 4,387 um2 beside
-38,333 other standard cells, and utilization with them is 45.37% (own
-utilization check). The spare cell table lists the clusters of the current
-layout.
+gets one cluster at the median of its flops. In the ``osm_top`` layout of
+commit f61af43 this gives 33 clusters: 29 on ``core_clk`` (10 beside the pacer,
+6 beside the ingress writer, 5 beside the registers, 4 beside the FIFO's write
+side, 2 beside the rate controller and 1 each beside the buffer manager and the
+assembler), 2 on ``lclk`` (the FIFO's read side and the lane transmitter) and 2
+on ``hclk`` (the AHB-Lite slave). The 429 cells take 4,387 um2 beside 38,333
+other standard cells, and utilization with them is 45.37% (own utilization
+check). In the trial placement of ``osm_top_64`` the same rule gives 49
+clusters of 637 cells: 45 on ``core_clk`` (18 beside the pacer and 9 beside the
+ingress writer among them), 2 on ``lclk`` and 2 on ``hclk``. The spare cell
+table lists the clusters of the current layout.
 
 The tile size follows from the reach of a fix. The flow's wire model gives
 0.168 fF/um on average over met1 to met4, with 0.893 ohm/um on met1 and met2
