@@ -4,13 +4,18 @@ Cuxhaven-OSM interface
 This document gives everything that is visible at the ports of ``osm_top``:
 the pins, the client bus with its credits, the container format on the lanes,
 the registers behind the AHB-Lite slave, and the behaviour around resets. A
-testbench can be written from it alone. ``NUM_FLOWS`` is 32 and ``FW`` is
-``$clog2(NUM_FLOWS)`` (5); both are set in the package ``osm_pkg``.
+testbench can be written from it alone. The block is built in two
+configurations that differ at the ports only in the flow count: ``NUM_FLOWS``
+is 32 in ``osm_top`` and 64 in ``osm_top_64``. ``FW`` is ``$clog2(NUM_FLOWS)``,
+5 or 6. Both are set in the package ``osm_pkg``, where the define
+``OSM_NUM_FLOWS`` of the configuration's design file selects 64. Everything
+else in this document holds for both configurations.
 
 Ports
 -----
 
-Every port is on the south edge. The table lists them west to east.
+Every port is on the south edge. The table lists them west to east. The
+block has 198 one-bit ports (pins) in ``osm_top`` and 200 in ``osm_top_64``.
 
 =================== ===== ====== ========== ==============================================
 Port                Dir   Width  Clock      Function
@@ -28,10 +33,10 @@ hresp               out   1      hclk       0 OKAY, 1 ERROR
 cli_valid           in    1      core_clk   client word valid
 cli_ready           out   1      core_clk   block accepts a word
 cli_data            in    32     core_clk   cell word
-cli_flow            in    FW     core_clk   flow number of the cell
+cli_flow            in    5 or 6 core_clk   flow number of the cell, ``[FW-1:0]``
 cli_last            in    1      core_clk   last (fourth) word of a cell
 cli_credit          out   1      core_clk   one credit returned in this cycle
-cli_credit_flow     out   FW     core_clk   flow of that credit
+cli_credit_flow     out   5 or 6 core_clk   flow of that credit, ``[FW-1:0]``
 core_clk            in    1      (clock)    core clock, 83.3 MHz
 core_rst_n          in    1      async      core reset, active low
 tx_data             out   32     tx_fclk    lane i carries bits 8i+7 to 8i
@@ -45,6 +50,12 @@ fr_period           in    1      lclk       with ``fr_slot``, a control period s
 
 The lane group on the pins is ordered, for lane i, as ``tx_data[8i+3:8i]``,
 ``tx_fclk[i]``, ``tx_data[8i+7:8i+4]``, ``tx_ctl[i]``.
+
+``cli_flow`` and ``cli_credit_flow`` are 5 bits wide in ``osm_top`` and 6 bits
+in ``osm_top_64``. The pins stand in the same frozen order in both
+configurations, each bus with its bits from 0 in the west. In ``osm_top_64``
+each of the two buses has one more bit, ``[5]``, east of bit 4, and every other
+pin keeps its place in the order.
 
 Clocks and resets
 -----------------
