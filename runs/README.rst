@@ -254,6 +254,24 @@ in the records.
      - 0 (router check)
      - 6 nets rerouted, no cell changed; 49 places under the clock rule without the wider drawing, 0 with it
      - a00a062
+   * - trial_64, placement (``osm_top_64``)
+     - detailed placement
+     - +0.27
+     - 0.00
+     - +0.54
+     - n/a
+     - n/a
+     - 44.19% utilization, 56,760 cells and 637 spares
+     - 9081dbb
+   * - trial_64, first routed layout (``osm_top_64``)
+     - routed, extracted
+     - +0.59 (flow)
+     - 0.00
+     - +0.10 (ff)
+     - n/a
+     - 0 (router)
+     - 44.90% utilization; core_clk insertion 3.407 ns over the 3.2 ns target
+     - 9081dbb
 
 Records:
 
@@ -309,6 +327,10 @@ Records:
 - ``eco_clock_rule.rst``: the metal-only ECO's default plan on the release 2.0
   layout, with the clock nets of the routing session at their real width and
   drawn wider by the rule's extra spacing.
+- ``trial_64.rst``: the 64-flow derivative ``osm_top_64`` synthesized, placed
+  and routed from the frozen RTL: cells per unit against ``osm_top``, the
+  outline from the placed count, the floorplan figures, placement timing, and
+  why the RTL needs no change.
 - ``signoff.csv``: the main figures, written by sign-off's ``--record`` (with
   ``--only`` it renews those groups' figures) and compared by its record
   check.
