@@ -6,9 +6,9 @@ Each finding below keeps its failing case, its severity, the fix taken into
 the plan, and the test or run that covers it. A second review of the plan
 added the cases R2-1 to R2-6, and a closure review of the signed-off design
 added C-1 to C-6. The hand-off review of release 1.0 added H-1 to H-3, and the
-reviews of the plans for releases 1.1, 1.2, 1.3 and 2.0 added RV-1 to RV-19.
-Where a cover is still missing, the row says so. Rows of an earlier release
-keep the design of that release, so RV-1, RV-4 and H-3 describe spare
+reviews of the plans for releases 1.1, 1.2, 1.3, 2.0 and 3.0 added RV-1 to
+RV-24. Where a cover is still missing, the row says so. Rows of an earlier
+release keep the design of that release, so RV-1, RV-4 and H-3 describe spare
 flip-flops that release 2.0 has replaced (RV-16).
 
 First review
@@ -682,3 +682,121 @@ and chain lengths were worked through again and held.
        37 ``clkinv_16``, and the worst distortion is -0.146 ns at an SRAM
        clock pin and -0.101 ns at a ``tx_fclk`` port at ss (-0.031 and
        -0.030 ns at ff).
+
+Review of the release 3.0 plan
+------------------------------
+
+Release 3.0 adds ``osm_top_64``, the 64-flow derivative of the block in its
+own outline, beside ``osm_top``, from the same RTL, testbench, clocks, modes,
+macros and pin order. The plan was reviewed by reading, for faults in
+ordinary operation, at limits, errors and mode changes, and against the
+budgets. The die area goal of 7.2 mm2, the 2.40 mm2 of macros, about 200 pins
+on the south edge, the macro rows (about 3,428 um in a core about 3,720 um
+wide) and the clock-path limit of 0.22 ns were worked through again and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-20
+     - At 64 flows with P = 64, flows 0 to 62 enabled, one at count 2 and
+       the rest at 1, a flow enabled with minimum 1 could rise only from P
+       less the sum of the counts, which is 0, so it would never send. A
+       minimum of 2 written at P = 64 makes the minima add up to 65. The
+       plan's paragraph on rate control stated an older rule than the
+       specification.
+     - serious (plan text)
+     - None in the design. The specified rule already prevents both cases:
+       an increase above the minimum comes only from P less the demand (the
+       larger of count and minimum over the enabled flows), flows above
+       their minimum are cut by up to two a period while the demand exceeds
+       P, and a ``PERIOD``, ``LIMITS`` or enabling ``CTRL`` write that makes
+       the enabled minima exceed P gets ERROR. The plan now states this rule.
+       At 64 flows P = 64 equals ``NUM_FLOWS``, so all flows at minimum 1
+       fill the line exactly.
+     - The same bench at 64 flows, configuration ``osm_top_64``: run
+       ``sweep_fabric`` (checks ``period_rules``, ``period_below_minima``,
+       ``limits_minima_sum``), run ``overload`` (``dr2_sum``,
+       ``dr2_due_dropped``, ``period_shrink_applied``) and run
+       ``period_shrink`` (``case2_period_applied``,
+       ``case2_new_flow_starts``, ``case2_new_flow_every_period``). To be
+       run at sign-off. The bench has no check of its own for an enabling
+       ``CTRL`` write that makes the minima exceed P.
+   * - RV-21
+     - Counts computed against P = 128 that fall due in a period of 64 drop
+       half of the announced containers, and an unsigned headroom of 64 less
+       128 grants increases. The plan described a change of P that takes
+       effect at once.
+     - serious (plan text)
+     - None in the design. A ``PERIOD`` write below the enabled minima gets
+       ERROR, a new P is taken at a period boundary only once the counts fit
+       it, and the headroom is computed signed and never negative
+       (specification, section Rate control and pacing). The plan now
+       states this.
+     - Runs ``period_shrink`` and ``overload`` of the bench at 64 flows
+       (``case2_period_applied``, ``period_shrink_applied``,
+       ``dr2_due_dropped``). To be run at sign-off.
+   * - RV-22
+     - A slot is 51.2 core cycles and a container 48 words, so the core may
+       lose at most three cycles between containers. A pipeline stage added
+       there to close timing of the 64-way arbiter or the head lookup makes
+       a container take 52 cycles. The core then falls 0.8 cycles behind in
+       each slot, and the lanes send an idle container about once in 64
+       slots: a payload of about 98.4% against 99.5%.
+     - moderate
+     - The loss of at most three cycles between containers stands beside
+       the two fixed latencies as a bound that every timing fix must keep,
+       with the workload run's payload as its check. The trial at 64 flows
+       closed timing without an RTL change (+0.27 ns at placement, +0.59 ns
+       routed, run record Trial at 64 flows), so the gap is as in
+       ``osm_top``.
+     - The payload figure ``bench_payload_pct`` of the workload run at 64
+       flows against the goal of at least 99.5% in the limits of
+       ``osm_top_64``, pending the sign-off run. To be run at sign-off.
+       The run misses at 64 flows on its pacer vectors (below). ``osm_top``
+       measures 100% (release 2.0).
+   * - RV-23
+     - The macro stack takes about 1,053 um (two rows of about 446 um, the
+       channel and the corridor), so a core 1,860 um high leaves a band of
+       about 805 um. A band deepened in proportion to 54% more cell area
+       would need over 1,000 um, and the stack would no longer fit the
+       outline.
+     - moderate
+     - The band's depth is the core height less the stack, rounded down to
+       50 um: 1,863.2 less 1,054.9 um gives 800 um, with a north corridor
+       of 108.3 um (specification, section Floorplan). The band grows in
+       width and in density, from 17.5% of its area in ``osm_top`` to 22.5%
+       at detailed placement.
+     - The floorplan and scan check and the own utilization check of
+       ``osm_top_64``. On the placed DEF of the trial at 64 flows the
+       floorplan check passes (band 797.8 um deep, corridor 108.3 um, 200
+       pins in the frozen order, 11,415 scan flops in the chains), and
+       utilization is 44.19% placed and 44.90% on the first routed layout
+       (run record Trial at 64 flows). On the final layout, to be run at
+       sign-off.
+   * - RV-24
+     - In release 2.0 the bench step with coverage and mutants took 529 s
+       of CI's 1,044 s. The derivative's, on a design about 1.5 times
+       larger, would add about 800 s, which running it beside ``osm_top``
+       cannot hide.
+     - moderate
+     - CI gives the derivative a plain bench run without coverage and
+       mutants, its synthesis, the flow through global placement, the early
+       sign-off, the floorplan check and the equivalence proof. Its coverage
+       and mutants run in ``make signoff``, and those of ``osm_top`` in CI
+       judge the shared RTL and testbench.
+     - CI's steps for ``osm_top_64`` (plain bench, synthesis, flow to
+       placement, early sign-off, floorplan check, equivalence): not run
+       yet. ``make signoff CONFIG=osm_top_64`` with the derivative's
+       coverage and mutants: to be run at sign-off.
+
+The locked bench does not yet pass every run at 64 flows. The runs
+``workload`` and ``pacer_spread`` fail there, because their pacer reference
+vectors are made for 32 flows. The runs ``credits`` and ``line_stall`` fail on
+a scenario check (cause: see ``tb/pending``). All four misses are listed in
+``tb/pending``.
