@@ -1724,10 +1724,10 @@ Cells and spares at detailed placement      0.4346 mm2     0.6697 mm2
 Cell density of the band at that stage      17.5%          22.5%
 =========================================== ============== ==============
 
-The density is the cells' area over the core width times the band's depth,
-from the placed DEF of ``osm_top`` and of the trial at 64 flows. A band
-deepened with its content, 54% more cell area, would need about 1,080 um, and
-the stack would then end about 270 um above the core. The band of
+The density is the cells' area over the core width times the band's depth, from
+the placed DEF of ``osm_top`` and of the trial at 64 flows. A band deepened
+with its content, 54% more cell area, would need about 1,080 um, and the stack
+would then end about 270 um beyond the core's north edge. The band of
 ``osm_top_64`` therefore grows in width, by the 175 um of the wider core, and
 in density. The pacer and the ingress writer, about twice their size in
 ``osm_top``, are placed by the data flow toward their pins.
@@ -1766,6 +1766,9 @@ keeps each group above the logic that it serves:
   edge, 661.3 and 141.3 um, rounded to 5 um, so that they stay beside the
   lane transmitter and the framer capture. In ``osm_top_64`` they start at
   3,075 and 3,595 um.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
 
 Signals use met1 to met4. The power grid has met1 rails, met4 straps and met5
 straps, because met5 carries the chip's power. Each macro's met4 ring is
