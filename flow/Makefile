@@ -161,14 +161,39 @@ equiv-ci: detail_place
 early-ci: detail_place
 	signoff run signoff/$(CONFIG).toml -j 4 --out $(FLOW_BUILD)/signoff_early --early $(FLOW_BUILD)/5_detail_place.def
 
+# The floorplan and scan check holds the placed design to its configuration's settings. Its cases
+# must fail: this layout against another configuration's settings on the outline alone, settings
+# without a logic band, and the two bad floorplans drawn in osm_top's outline.
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --views $(VIEWS)
+OTHER_CONFIG = $(firstword $(filter-out flow/config/$(CONFIG).tcl,$(sort $(wildcard flow/config/*.tcl))))
+
 floorplan-check-ci: detail_place
-	python3 scripts/check_floorplan.py $(FLOW_BUILD)/5_detail_place.def
-	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def > $(LOGS)/floorplan_bad.log 2>&1; then \
+	$(FLOORPLAN_CHECK) --config flow/config/$(CONFIG).tcl $(FLOW_BUILD)/5_detail_place.def
+	@[ -n "$(OTHER_CONFIG)" ] || { echo "check_floorplan: no other configuration to hold the layout to"; exit 1; }
+	@status=0; \
+	$(FLOORPLAN_CHECK) --config $(OTHER_CONFIG) $(FLOW_BUILD)/5_detail_place.def > $(LOGS)/floorplan_other_config.log 2>&1 \
+	    || status=$$?; \
+	grep "^FAIL" $(LOGS)/floorplan_other_config.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL  core .*, $(notdir $(OTHER_CONFIG)) sets " $(LOGS)/floorplan_other_config.log || \
+	        ! grep -q "^FAIL  die " $(LOGS)/floorplan_other_config.log || \
+	        grep "^FAIL" $(LOGS)/floorplan_other_config.log | grep -q -v -E "^FAIL  (core|die|logic band) "; then \
+	    echo "check_floorplan: the layout against $(OTHER_CONFIG) did not fail on its outline alone"; exit 1; \
+	else \
+	    echo "check_floorplan: the layout against $(OTHER_CONFIG) failed on its outline alone, as it must"; \
+	fi
+	@if $(FLOORPLAN_CHECK) --config tests/cases/floorplan_no_band.tcl $(FLOW_BUILD)/5_detail_place.def \
+	        > $(LOGS)/floorplan_no_band.log 2>&1 || \
+	        ! grep -q "^FAIL  tests/cases/floorplan_no_band.tcl sets no logic_band$$" $(LOGS)/floorplan_no_band.log; then \
+	    echo "check_floorplan: tests/cases/floorplan_no_band.tcl did not fail on its missing logic band"; exit 1; \
+	else \
+	    echo "check_floorplan: tests/cases/floorplan_no_band.tcl rejected for its missing logic band, as it must be"; \
+	fi
+	@if $(FLOORPLAN_CHECK) --config flow/config/osm_top.tcl tests/cases/floorplan_bad.def > $(LOGS)/floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan: tests/cases/floorplan_bad.def was not rejected"; exit 1; \
 	else \
 	    echo "check_floorplan: tests/cases/floorplan_bad.def rejected, as it must be"; \
 	fi
-	@python3 scripts/check_floorplan.py tests/cases/floorplan_spare_bad.def > $(LOGS)/floorplan_spare_bad.log 2>&1; \
+	@$(FLOORPLAN_CHECK) --config flow/config/osm_top.tcl tests/cases/floorplan_spare_bad.def > $(LOGS)/floorplan_spare_bad.log 2>&1; \
 	if ! grep -q "^FAIL  2 flops without scan (spare_pacer_core_1_dfrtp_0, u_regs.ctrl_q)" $(LOGS)/floorplan_spare_bad.log || \
 	        ! grep -q "^FAIL  1 of 2 spare scan flops in a chain .*, outside: spare_pacer_core_0_sdfrtp_1$$" $(LOGS)/floorplan_spare_bad.log || \
 	        ! grep -q "^FAIL  1 of 2 spare scan flops reset .*, not: spare_pacer_core_0_sdfrtp_0$$" $(LOGS)/floorplan_spare_bad.log || \

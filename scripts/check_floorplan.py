@@ -44,6 +44,18 @@ def read_lef(paths):
     return cells
 
 
+def read_settings(path, names):
+    # Tcl settings as plain `set NAME VALUE` lines
+    if not os.path.isfile(path):
+        check(False, f"settings {path} are missing")
+        return None
+    found = dict(re.findall(r"^\s*set\s+(\w+)\s+([-\d.]+)\s*$", open(path).read(), re.M))
+    missing = [name for name in names if name not in found]
+    for name in missing:
+        check(False, f"{path} sets no {name}")
+    return None if missing else {name: float(found[name]) for name in names}
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -140,14 +152,24 @@ def frozen_order(rtl_top, def_pins):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--views", default="build/flow/views")
+    parser.add_argument("--config", default="flow/config/osm_top.tcl", help="the configuration's layout settings")
+    parser.add_argument("--views", help="macro views, by default in the views folder beside the DEF")
     parser.add_argument("--rtl-top", default="rtl/osm_top.sv")
     parser.add_argument("--flow", default="flow")
     args = parser.parse_args()
+    views = args.views or os.path.join(os.path.dirname(args.def_file), "views")
 
+    print(f"check_floorplan: reading {args.def_file} against {args.config}")
+    settings = read_settings(args.config, ["core_sites", "core_rows", "logic_band"])
+    margins = read_settings(os.path.join(args.flow, "floorplan.tcl"), ["core_left", "core_bottom"])
     kit = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_fd_sc_hd", "lef")
-    cells = read_lef([os.path.join(kit, "sky130_fd_sc_hd.lef")] + sorted(glob.glob(os.path.join(args.views, "*.lef"))))
-    print(f"check_floorplan: reading {args.def_file}")
+    cells = read_lef([os.path.join(kit, "sky130_fd_sc_hd.lef")] + sorted(glob.glob(os.path.join(views, "*.lef"))))
+    missing = [master for master in (POOL, LINK) if master not in cells]
+    if missing:
+        check(False, f"no view of {', '.join(missing)} in {views}")
+    if settings is None or margins is None or missing:
+        print(f"check_floorplan: {len(failures)} failed")
+        return 1
     design = read_def(args.def_file)
     components = design["components"]
     die = design["die"]
@@ -160,9 +182,25 @@ def main():
     check(bool(rows_y), f"{len(rows_y)} rows")
     narrow = [row for row in design["rows"] if row[2] < 14.0]
     check(not narrow, f"{len(narrow)} row pieces under 14 um, which would get no tap")
-    core = (min(rows_x or [0]), min(rows_y or [0]), max(rows_x or [0]), max(rows_y or [0]) + 2.72)
-    core_right = die[2] - core[0]
-    core_area = (core_right - core[0]) * (core[3] - core[1])
+    core = (min(rows_x or [0]), min(rows_y or [0]), max([x + length for x, _, length in design["rows"]] or [0]),
+            max(rows_y or [0]) + 2.72)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    # core and die of the configuration: its sites and rows, inside the flow's margins
+    config = os.path.basename(args.config)
+    sites = int(settings["core_sites"])
+    rows = int(settings["core_rows"])
+    core_left, core_bottom = margins["core_left"], margins["core_bottom"]
+    core_width, core_height = sites * 0.46, rows * 2.72
+    heights = len(set(rows_y))
+    wanted = (core_left, core_bottom, core_left + core_width, core_bottom + core_height)
+    check(heights == rows and all(abs(a - b) < 0.001 for a, b in zip(core, wanted)),
+          f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um in {heights} rows at ({core[0]:.2f}, "
+          f"{core[1]:.2f}), {config} sets {sites} sites by {rows} rows, {core_width:.2f} x {core_height:.2f} um "
+          f"at ({core_left:.2f}, {core_bottom:.2f})")
+    die_width, die_height = core_width + 2 * core_left, core_height + 2 * core_bottom
+    check(all(abs(a - b) < 0.001 for a, b in zip(die, (0.0, 0.0, die_width, die_height))),
+          f"die {width:.2f} x {height:.2f} um, the configured core with its margins {die_width:.2f} x {die_height:.2f} um")
 
     # utilization: cells without taps, fill and decap, plus macros, over the core
     macros = {name: c for name, c in components.items() if c[0] in (POOL, LINK)}
@@ -198,7 +236,10 @@ def main():
     if boxes:
         bottom = min(box[1] for box in boxes.values())
         top = max(box[3] for box in boxes.values())
-        check(bottom - core[1] >= 650.0, f"logic band {bottom - core[1]:.1f} um deep")
+        # The macros' top edges snap to the 6.9 um SRAM grid, so the band may end a few um short of its setting
+        band = settings["logic_band"]
+        check(bottom - core[1] >= band - 10.0,
+              f"logic band {bottom - core[1]:.1f} um deep, {config} sets {band:.1f}, at least {band - 10.0:.1f}")
         check(core[3] - top >= 90.0, f"north corridor {core[3] - top:.1f} um")
         if len(pool) == 6:
             centroid = sum((boxes[n][0] + boxes[n][2]) / 2 for n in pool) / 6
