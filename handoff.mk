@@ -4,8 +4,13 @@ ifndef PNR_RUN
 include tools/tools.mk
 endif
 
-FLOW_BUILD ?= build/flow
-HANDOFF_BUILD ?= build/handoff
+# Views of each configuration in its own folder, from that configuration's layout
+CONFIG ?= osm_top
+ifndef CONFIG_BUILD
+include flow/config/$(CONFIG).mk
+endif
+FLOW_BUILD ?= $(CONFIG_BUILD)/flow
+HANDOFF_BUILD ?= $(CONFIG_BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF_BUILD)/logs
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift
@@ -17,9 +22,13 @@ LAYOUT_COPIES = $(HANDOFF_BUILD)/osm_top.odb $(HANDOFF_BUILD)/osm_top.def
 .PHONY: handoff handoff-layout handoff-netlist handoff-abstract handoff-spef handoff-liberty handoff-sdc \
     handoff-compare handoff-check handoff-selftest
 
+# The lane table document holds osm_top's figures, so another configuration's hand-off writes its
+# lane table in its own build folder and leaves the document alone
+HANDOFF_LANE_TABLE = $(if $(filter osm_top,$(CONFIG)),lane-table-doc,lane-table)
+
 # Every view, the lane table, then the check of the views against one another
 handoff: handoff-layout handoff-netlist handoff-abstract handoff-spef handoff-sdc handoff-liberty \
-    handoff-compare lane-table-doc
+    handoff-compare $(HANDOFF_LANE_TABLE)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check
 
 # Run one session with its log and print its progress lines: $(1) name, $(2) command. The empty
