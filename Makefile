@@ -6,7 +6,7 @@ CONFIG ?= osm_top
 include flow/config/$(CONFIG).mk
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 
-.PHONY: all ci lock bench-signoff model model-check vectors activity
+.PHONY: all ci lock bench-signoff design-signoff bench-plain-signoff model model-check vectors activity
 
 all: ci
 
@@ -20,8 +20,13 @@ CI_STEPS := lock sram-derates sram-derates-selftest model-check bench-signoff to
     bufmgr-checks gating-checks \
     gating-checks-selftest clock-rule-selftest handoff-selftest flow-ci spare-selftest equiv-ci early-ci floorplan-check-ci
 
+# The 64-flow derivative's checks run beside them in its own build folder. Its bench runs without
+# coverage and mutants, which osm_top's run judges for the shared RTL and testbench.
+CI_DERIVATIVE := osm_top_64
+CI_DERIVATIVE_STEPS := design-signoff bench-plain-signoff synth flow-ci early-ci floorplan-check-ci equiv-ci
+
 ci:
-	scripts/run_steps.sh $(CI_STEPS)
+	scripts/run_steps.sh CONFIG=osm_top $(CI_STEPS) -- CONFIG=$(CI_DERIVATIVE) $(CI_DERIVATIVE_STEPS)
 
 # check the locked files
 lock:
@@ -32,6 +37,13 @@ SIGNOFF_JOBS ?= 8
 
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
+
+# check the design file, and run the testbench alone
+design-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design -j 4 --out $(CONFIG_BUILD)/signoff/design
+
+bench-plain-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(CONFIG_BUILD)/signoff/bench
 
 # SRAM port and register-group enable rates in the workload run, for the power report
 activity:
