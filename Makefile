@@ -25,8 +25,11 @@ CI_STEPS := lock sram-derates sram-derates-selftest model-check bench-signoff to
 CI_DERIVATIVE := osm_top_64
 CI_DERIVATIVE_STEPS := design-signoff bench-plain-signoff synth flow-ci early-ci floorplan-check-ci equiv-ci
 
+# Clear the flow's exported folders and defines, which this make set for osm_top, so that each
+# group's make derives them from its own configuration
 ci:
-	scripts/run_steps.sh CONFIG=osm_top $(CI_STEPS) -- CONFIG=$(CI_DERIVATIVE) $(CI_DERIVATIVE_STEPS)
+	env -u FLOW_BUILD -u NETLIST -u OSM_CONFIG -u OSM_DEFINES \
+	    scripts/run_steps.sh CONFIG=osm_top $(CI_STEPS) -- CONFIG=$(CI_DERIVATIVE) $(CI_DERIVATIVE_STEPS)
 
 # check the locked files
 lock:
