@@ -2,7 +2,8 @@
 # Clock gating checks: the gating bench (both SRAM wrappers and a gate, functional and shift mode)
 # and the workload run of the locked bench, each with tests/osm_gating_checks.sv bound in. Passes
 # when every checker reports and every cycle matched, and in shift the register gate passed the
-# clock in every cycle while the SRAM ports took none.
+# clock in every cycle while the SRAM ports took none. A workload run that fails only on bench
+# checks that the configuration lists (OSM_BENCH_LISTED) is judged on its checkers alone.
 # Arguments: output folder, and optionally an RTL folder in place of rtl/ (for the bad-input cases).
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -25,6 +26,59 @@ done
 if [ ${#defines[@]} -gt 0 ]; then
     echo "gating-checks: defines ${defines[*]}, $flows flows"
 fi
+
+# take the bench checks that are listed misses of the configuration's runs (OSM_BENCH_LISTED, RUN:CHECK words)
+for word in ${OSM_BENCH_LISTED:-}; do
+    [[ $word =~ ^[A-Za-z0-9_]+:[A-Za-z0-9_]+$ ]] || { echo "gating-checks: OSM_BENCH_LISTED word '$word' is not RUN:CHECK"; exit 1; }
+done
+
+# let a run with listed checks go on past the bench's $error, so that the checkers report
+error_limit() {
+    for word in ${OSM_BENCH_LISTED:-}; do
+        if [ "${word%%:*}" = "$1" ]; then
+            echo "+verilator+error+limit+1000"
+            return
+        fi
+    done
+}
+
+# Judge the bench's verdict of run $1 in log $2 and write the log to judge to $3. A BENCH FAIL is
+# taken as a pass (and exit 3) only if every failed check is listed for the run and the bench's
+# count of failed checks matches the lines shown.
+bench_verdict() {
+    python3 - "$@" <<'PY'
+import os, re, sys
+run, log, judged = sys.argv[1:]
+listed = sorted({word.split(":", 1)[1] for word in os.environ.get("OSM_BENCH_LISTED", "").split()
+                 if word.split(":", 1)[0] == run})
+text = open(log, errors="replace").read().splitlines()
+shown = {i: m.group(1) for i, m in enumerate(re.match(r"BENCH ERROR \S+ ns \[(\w+)\] ", t) for t in text) if m}
+ends = [i for i, t in enumerate(text) if t == "BENCH FAIL"]
+accepted = False
+if listed and ends:
+    others = sorted(set(shown.values()) - set(listed))
+    end = ends[-1]
+    count = re.search(r"test %s failed (\d+) checks$" % re.escape(run), text[end + 1] if end + 1 < len(text) else "")
+    if others:
+        print("bench run %s failed on checks that are not listed: %s" % (run, " ".join(others)))
+    elif len(ends) != 1 or "BENCH PASS" in text or not count:
+        print("bench run %s: no single BENCH FAIL with the bench's count of failed checks after it" % run)
+    elif int(count.group(1)) != len(shown):
+        print("bench run %s counts %s failed checks but shows %d" % (run, count.group(1), len(shown)))
+    else:
+        accepted = True
+        failed = sorted(set(shown.values()))
+        print("bench run %s failed on listed checks: %s" % (run, " ".join(failed)))
+        text = ["BENCH PASS apart from listed checks " + " ".join(failed) if i == end else t
+                for i, t in enumerate(text) if i not in shown and i != end + 1]
+elif listed and "BENCH PASS" in text:
+    print("bench run %s passed, so its listed checks %s did not fail" % (run, " ".join(listed)))
+elif listed:
+    print("bench run %s gave no verdict" % run)
+open(judged, "w").write("\n".join(text) + "\n")
+sys.exit(3 if accepted else 0)
+PY
+}
 
 build() {
     local name=$1 top=$2
@@ -59,11 +113,15 @@ PY
 # GATING_RUNS=unit runs the gating bench alone (for the bad-input case)
 runs=${GATING_RUNS:-unit workload}
 status=0
+rm -f "$out/failed_runs.txt"
 build unit osm_gating_tb $(cat "$out/unit.files") || exit 1
-"$out/unit/bench" +verilator+seed+1 > "$out/unit.log" 2>&1 || { echo "gating-checks: the gating bench exited with an error"; status=1; }
+"$out/unit/bench" +verilator+seed+1 > "$out/unit.log" 2>&1 \
+    || { echo "gating-checks: the gating bench exited with an error"; status=1; echo unit >> "$out/failed_runs.txt"; }
 if [ "$runs" != unit ]; then
     build workload osm_tb $(cat "$out/workload.files") || exit 1
-    "$out/workload/bench" $(cat "$out/workload.plusargs") > "$out/workload.log" 2>&1 || { echo "gating-checks: the workload run exited with an error"; status=1; }
+    "$out/workload/bench" $(cat "$out/workload.plusargs") $(error_limit workload) > "$out/workload.log" 2>&1 \
+        || { echo "gating-checks: the workload run exited with an error"; status=1; echo workload >> "$out/failed_runs.txt"; }
+    bench_verdict workload "$out/workload.log" "$out/workload.judged" | sed "s/^/gating-checks: /"
 fi
 
 python3 - "$out" "$flows" $runs <<'PY' || status=1
@@ -80,18 +138,20 @@ line = re.compile(r"^GATING (\S+) (\S+) cycles (\d+) pulses (\d+) test_enable (\
 # SRAM port gates sit inside the wrappers, with their own test enables tied low
 sram_gate = re.compile(r"\.u_clk[01]_gate\.")
 failed = False
+failed_runs = []
 for run, (ports, gates, groups, done) in expected.items():
     if run not in wanted:
         print("gating-checks: %s: not run" % run)
         continue
     before = failed
     failed = False
-    text = open("%s/%s.log" % (out, run)).read().splitlines()
+    text = open("%s/%s" % (out, "workload.judged" if run == "workload" else "unit.log")).read().splitlines()
     rows = [line.match(t) for t in text if t.startswith("GATING ") and not t.startswith("GATING MISMATCH")
             and not t.startswith("GATING BENCH")]
     if None in rows:
         print("gating-checks: %s: unparsed GATING line" % run)
         failed = True
+        failed_runs.append(run)
         continue
     counts = {"sram_port0": 0, "sram_port1": 0, "gate": 0, "group": 0}
     for row in rows:
@@ -130,13 +190,17 @@ for run, (ports, gates, groups, done) in expected.items():
     print("gating-checks: %s: %d checkers, %d cycles judged, %d with the test enable high, "
           "%d SRAM clock pulses in shift, %s" % (
               run, len(rows), sum(int(r.group(3)) for r in rows), tested, sram_shift, "FAIL" if failed else "pass"))
+    if failed:
+        failed_runs.append(run)
     failed = failed or before
+open(out + "/failed_runs.txt", "a").write("".join(run + "\n" for run in failed_runs))
 sys.exit(1 if failed else 0)
 PY
 
 if [ $status -eq 0 ]; then
     echo "gating-checks: PASS"
 else
+    echo "gating-checks: failed items:" $(sort -u "$out/failed_runs.txt" 2>/dev/null)
     echo "gating-checks: FAIL"
 fi
 exit $status

@@ -41,6 +41,53 @@ if [ ${#defines[@]} -gt 0 ]; then
     echo "toggle-checks: defines ${defines[*]}"
 fi
 
+# take the bench checks that are listed misses of the configuration's runs (OSM_BENCH_LISTED, RUN:CHECK words)
+for word in ${OSM_BENCH_LISTED:-}; do
+    if ! [[ $word =~ ^[A-Za-z0-9_]+:[A-Za-z0-9_]+$ ]]; then
+        echo "toggle-checks: OSM_BENCH_LISTED word '$word' is not RUN:CHECK"
+        echo "toggle-checks: FAIL"
+        exit 1
+    fi
+done
+
+# Judge the bench's verdict of run $1 in log $2 and write the log to judge to $3. A BENCH FAIL is
+# taken as a pass (and exit 3) only if every failed check is listed for the run and the bench's
+# count of failed checks matches the lines shown.
+bench_verdict() {
+    python3 - "$@" <<'PY'
+import os, re, sys
+run, log, judged = sys.argv[1:]
+listed = sorted({word.split(":", 1)[1] for word in os.environ.get("OSM_BENCH_LISTED", "").split()
+                 if word.split(":", 1)[0] == run})
+text = open(log, errors="replace").read().splitlines()
+shown = {i: m.group(1) for i, m in enumerate(re.match(r"BENCH ERROR \S+ ns \[(\w+)\] ", t) for t in text) if m}
+ends = [i for i, t in enumerate(text) if t == "BENCH FAIL"]
+accepted = False
+if listed and ends:
+    others = sorted(set(shown.values()) - set(listed))
+    end = ends[-1]
+    count = re.search(r"test %s failed (\d+) checks$" % re.escape(run), text[end + 1] if end + 1 < len(text) else "")
+    if others:
+        print("bench run %s failed on checks that are not listed: %s" % (run, " ".join(others)))
+    elif len(ends) != 1 or "BENCH PASS" in text or not count:
+        print("bench run %s: no single BENCH FAIL with the bench's count of failed checks after it" % run)
+    elif int(count.group(1)) != len(shown):
+        print("bench run %s counts %s failed checks but shows %d" % (run, count.group(1), len(shown)))
+    else:
+        accepted = True
+        failed = sorted(set(shown.values()))
+        print("bench run %s failed on listed checks: %s" % (run, " ".join(failed)))
+        text = ["BENCH PASS apart from listed checks " + " ".join(failed) if i == end else t
+                for i, t in enumerate(text) if i not in shown and i != end + 1]
+elif listed and "BENCH PASS" in text:
+    print("bench run %s passed, so its listed checks %s did not fail" % (run, " ".join(listed)))
+elif listed:
+    print("bench run %s gave no verdict" % run)
+open(judged, "w").write("\n".join(text) + "\n")
+sys.exit(3 if accepted else 0)
+PY
+}
+
 # take the simulator command from the make include when the caller gives none
 if [ -z "${RTL_SIM:-}" ]; then
     RTL_SIM=$(printf 'include tools/sim.mk\nprint:\n\t@echo $(RTL_SIM)\n' | make -s -f - print 2>/dev/null)
@@ -131,6 +178,7 @@ PY
 
 # run each in turn and judge its log
 status=0
+failed_runs=""
 for run in $runs; do
     log="$out/$run.log"
     echo "toggle-checks: $run: running, log in $log"
@@ -139,15 +187,30 @@ for run in $runs; do
     code=$?
     seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')
     echo "toggle-checks: $run: finished in $seconds s with exit $code"
-    judge "$run" "$log" || status=1
-    if [ $code -ne 0 ]; then
+    judged=$log
+    if [ "$run" != unit ]; then
+        judged="$out/$run.judged"
+        verdict=$(bench_verdict "$run" "$log" "$judged")
+        accepted=$?
+
+        # Take exit 1 as the simulator's answer to the bench's own $error on a listed verdict
+        if [ $accepted -eq 3 ] && [ $code -eq 1 ]; then
+            code=0
+        fi
+        if [ -n "$verdict" ]; then
+            echo "toggle-checks: $verdict"
+        fi
+    fi
+    if ! judge "$run" "$judged" || [ $code -ne 0 ]; then
         status=1
+        failed_runs="$failed_runs $run"
     fi
 done
 
 if [ $status -eq 0 ]; then
     echo "toggle-checks: PASS"
 else
+    echo "toggle-checks: failed items:$failed_runs"
     echo "toggle-checks: FAIL"
 fi
 exit $status

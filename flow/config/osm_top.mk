@@ -2,3 +2,4 @@
 
 CONFIG_BUILD := build
 OSM_DEFINES :=
+export OSM_BENCH_LISTED :=
