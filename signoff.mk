@@ -23,24 +23,99 @@ OWN_CHECKS = lane-table clock-tree utilization netlist-reset scan-shift npc-pair
     gating-checks-survivors toggle-case $(OWN_CHECKS) \
     $(addsuffix -selftest,$(OWN_CHECKS))
 
-# Run each target of $(1) in turn, count the results and fail if any failed
+# Run each target of $(1) in turn and judge it against the listed misses in $(2), rows of
+# CONFIG:own:TARGET:ITEM and a reason. A failed target is a listed miss when every item that it names
+# as failed has a row. A row under which nothing fails fails the run, because it must be removed.
 define run_each
-	@passed=0; failed=0; missed=""; \
+	@mkdir -p $(OWN_BUILD)/own_checks; \
+	[ -f $(2) ] || { echo "own-checks: the list of listed misses $(2) is missing"; exit 1; }; \
+	rows() { awk -v key="$(CONFIG):own:$$1:" 'index($$1, key) == 1 { print substr($$1, length(key) + 1) }' $(2); }; \
+	reason() { awk -v key="$(CONFIG):own:$$1:$$2" '$$1 == key { $$1 = ""; sub(/^ +/, ""); print }' $(2); }; \
+	passed=0; listed=0; failed=0; summary=""; \
 	for target in $(1); do \
 	    echo "=== $$target"; \
-	    if $(OWN_MAKE) $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$target"; fi; \
+	    log=$(OWN_BUILD)/own_checks/$$target.log; \
+	    { $(OWN_MAKE) $$target; echo $$? > $$log.exit; } 2>&1 | tee $$log; \
+	    code=$$(cat $$log.exit); \
+	    items=$$(sed -n "s/^$$target: failed items://p" $$log | tail -n 1); \
+	    verdict=passed; notes=""; \
+	    if [ "$$code" != 0 ]; then \
+	        verdict="listed miss"; \
+	        if [ -z "$$(rows $$target)" ]; then verdict=failed; fi; \
+	        if [ -n "$$(rows $$target)" ] && [ -z "$$items" ]; then \
+	            verdict=failed; notes=$$(printf '\n    failed without naming its failed items, so its rows cannot be matched'); \
+	        fi; \
+	        for item in $$items; do \
+	            if rows $$target | grep -q -x -F "$$item"; then \
+	                notes=$$(printf '%s\n    %s: %s' "$$notes" "$$item" "$$(reason $$target $$item)"); \
+	            else \
+	                verdict=failed; notes=$$(printf '%s\n    %s: failed, not listed' "$$notes" "$$item"); \
+	            fi; \
+	        done; \
+	    fi; \
+	    for row in $$(rows $$target); do \
+	        if [ "$$code" != 0 ] && { [ -z "$$items" ] || echo " $$items " | grep -q -F " $$row "; }; then continue; fi; \
+	        verdict=failed; \
+	        notes=$$(printf '%s\n    row %s: nothing fails under it, so it must be removed' "$$notes" "$(CONFIG):own:$$target:$$row"); \
+	    done; \
+	    case $$verdict in passed) passed=$$((passed + 1)) ;; failed) failed=$$((failed + 1)) ;; *) listed=$$((listed + 1)) ;; esac; \
+	    summary=$$(printf '%s\nown-checks: %s %s%s' "$$summary" "$$target" "$$verdict" "$$notes"); \
 	done; \
-	if [ -n "$$missed" ]; then echo "failed:$$missed"; fi; \
-	echo "$$passed passed, $$failed failed"; \
+	for target in $$(awk -F: -v config=$(CONFIG) '$$1 == config && $$2 == "own" { print $$3 }' $(2) | sort -u); do \
+	    case " $(1) " in *" $$target "*) continue ;; esac; \
+	    case " $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS)) listed-misses-selftest " in \
+	    *" $$target "*) summary=$$(printf '%s\nown-checks: %s not run here, its rows are not judged' "$$summary" "$$target") ;; \
+	    *) failed=$$((failed + 1)); summary=$$(printf '%s\nown-checks: rows of %s name no own check' "$$summary" "$$target") ;; \
+	    esac; \
+	done; \
+	echo "=== summary against $(2)"; \
+	printf '%s\n' "$$summary" | sed '/^$$/d'; \
+	echo "$$passed passed, $$listed listed misses, $$failed failed"; \
 	[ $$failed -eq 0 ]
 endef
 
 # The netlist toggle rule's bad input needs a synthesis of its own, so it runs here and not in CI
 own-checks:
-	$(call run_each,$(OWN_CHECKS) toggle-netlist-selftest)
+	$(call run_each,$(or $(OWN_TARGETS),$(OWN_CHECKS) toggle-netlist-selftest),$(or $(OWN_PENDING),tests/pending_own.txt))
 
 own-checks-selftest:
-	$(call run_each,$(addsuffix -selftest,$(OWN_CHECKS)))
+	$(call run_each,$(addsuffix -selftest,$(OWN_CHECKS)) listed-misses-selftest,$(or $(OWN_PENDING),tests/pending_own.txt))
+
+# Listed misses: a row of the own list under which nothing fails must fail the own checks, and
+# where the configuration lists bench checks of the workload run, that run must fail again once
+# one of them is taken off the list, and once the list is empty
+.PHONY: listed-misses-selftest
+listed-misses-selftest:
+	@mkdir -p $(OWN_BUILD)
+	@echo "own-checks: the row of tests/cases/pending_own_passing.txt, under which nothing fails, must be reported"
+	@if $(OWN_MAKE) own-checks OWN_TARGETS=sram-derates OWN_PENDING=tests/cases/pending_own_passing.txt \
+	        OWN_BUILD=$(OWN_BUILD)/own_checks_case > $(OWN_BUILD)/own_checks_case.log 2>&1; then \
+	    cat $(OWN_BUILD)/own_checks_case.log; echo "own-checks: the row under which nothing fails was not reported"; exit 1; \
+	fi
+	@grep -F "row $(CONFIG):own:sram-derates:func: nothing fails under it" $(OWN_BUILD)/own_checks_case.log || \
+	    { cat $(OWN_BUILD)/own_checks_case.log; echo "own-checks: the run failed without naming the row"; exit 1; }
+	@echo "own-checks: the row under which nothing fails was reported"
+	@listed="$(filter workload:%,$(OSM_BENCH_LISTED))"; \
+	if [ -z "$$listed" ]; then \
+	    echo "bench-listed: $(CONFIG) lists no bench check of the workload run, so none can be taken off"; exit 0; \
+	fi; \
+	dropped=$${listed%% *}; \
+	echo "bench-listed: the workload run with $$dropped taken off the list must fail"; \
+	if OSM_BENCH_LISTED="$$(echo " $(OSM_BENCH_LISTED) " | sed "s| $$dropped | |")" RTL_SIM="$(RTL_SIM)" \
+	        scripts/toggle_checks.sh $(OWN_RTL) $(OWN_BUILD)/bench_listed_case/narrow --runs workload \
+	        > $(OWN_BUILD)/bench_listed_narrow.log 2>&1; then \
+	    cat $(OWN_BUILD)/bench_listed_narrow.log; echo "bench-listed: the check taken off the list was not caught"; exit 1; \
+	fi; \
+	grep -F "failed on checks that are not listed: $${dropped#workload:}" $(OWN_BUILD)/bench_listed_narrow.log || \
+	    { cat $(OWN_BUILD)/bench_listed_narrow.log; echo "bench-listed: the run failed without naming the check"; exit 1; }; \
+	echo "bench-listed: the workload run with an empty list must fail"; \
+	if OSM_BENCH_LISTED= RTL_SIM="$(RTL_SIM)" scripts/toggle_checks.sh $(OWN_RTL) $(OWN_BUILD)/bench_listed_case/empty \
+	        --runs workload > $(OWN_BUILD)/bench_listed_empty.log 2>&1; then \
+	    cat $(OWN_BUILD)/bench_listed_empty.log; echo "bench-listed: the empty list was not caught"; exit 1; \
+	fi; \
+	grep -m 3 -E "BENCH ERROR|BENCH FAIL" $(OWN_BUILD)/bench_listed_empty.log || \
+	    { cat $(OWN_BUILD)/bench_listed_empty.log; echo "bench-listed: the run failed without a bench error"; exit 1; }; \
+	echo "bench-listed: the check taken off the list and the empty list were caught"
 
 # Rebuild the layout to GDS and sign it off with the own checks. Every step runs, and any failing
 # fails.
