@@ -50,7 +50,7 @@ bench-plain-signoff:
 
 # SRAM port and register-group enable rates in the workload run, for the power report
 activity:
-	scripts/activity.sh $(BUILD)/activity/rtl
+	scripts/activity.sh $(CONFIG_BUILD)/activity/rtl
 
 # model-check the protocols (outside CI)
 model:

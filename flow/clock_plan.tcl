@@ -29,11 +29,12 @@ set plan_spans {leaf 220.0 gated_leaf 220.0 branch 600.0 tap 1e9}
 # Spine segment driven by one pair, in um
 set spine_segment 700.0
 
-# Net bounds that keep every tree pin under the clock-path transition limit at ss: a root pair's
-# net reaches at most 900 um to its side's centre pair, and where the side's large gates would
-# stretch it further they get a root pair of their own; a gates pair whose net would span over
-# 700 um is split in two; a buffer beside a gate takes two loads only within 400 um of the gate,
-# and a tap of a gate's tree further out than that stands halfway towards it. In the logic band, a
+# Net bounds that keep every tree pin under the clock-path transition limit at ss. A root pair's
+# net reaches at most 900 um to its side's centre pair. Where the side's large gates would stretch
+# it further, they hang on the trunk's root pair, whose net passes them. A gates pair whose net
+# would span over 700 um is split in two. A buffer beside a gate takes two loads only within 400 um
+# of the gate, and a tap of a gate's tree further out stands a third of the way from its branches
+# towards the gate, where its own net and the buffer's carry about equal wire. In the logic band, a
 # spine's loads past its first segment hang on a second pair beside the first where they all lie
 # within 1,000 um, so that they sit no deeper than the rest of the band.
 set root_reach 900.0
@@ -41,6 +42,12 @@ set large_root_span 900.0
 set gates_span 700.0
 set drive_pair_reach 400.0
 set band_beside 1000.0
+
+# Band spines start at their side's centroid, or this far from the band's middle where the centroid
+# lies further out, and the band's taps and branches take the loads of the others
+set band_spine_reach 1e9
+set band_tap_fanout $tap_fanout
+set band_branch_fanout $branch_fanout
 
 # A gate with at most this many registers drives them itself, as the largest gate
 set gate_direct_limit 12
@@ -55,6 +62,13 @@ set gate_drive_limit 2
 
 # A gate with more registers than this hangs straight on the band spine
 set gate_leaf_limit 40
+
+# The configuration's own values of any of these settings (flow/config)
+if {[info exists ::clock_plan_settings]} {
+    dict for {name value} $::clock_plan_settings {
+        set ::$name $value
+    }
+}
 
 # Trunk, spine heights and region bounds, from the placed macros and the core, so that one plan
 # serves every outline: the trunk up the middle of the gap between pool bank 1 and the link tables,
@@ -313,8 +327,8 @@ proc plan_gated {iterm} {
         foreach load $loads {
             lassign $load iterm lx ly
             if {abs($lx - $x) + abs($ly - $y) > $::drive_pair_reach} {
-                set lx [expr {($lx + $x) / 2.0}]
-                set ly [expr {($ly + $y) / 2.0}]
+                set lx [expr {$lx + ($x - $lx) / 3.0}]
+                set ly [expr {$ly + ($y - $ly) / 3.0}]
                 [$iterm getInst] setLocation [um $lx] [um $ly]
             }
             lappend moved [list $iterm $lx $ly]
@@ -442,7 +456,7 @@ proc plan_core_tree {} {
     # Band: leaves and branches for the registers, then taps on two spine lines, the south and
     # the north half of the band, each split at the band's middle. Large gates stand for taps.
     set leaves [plan_group clk_leaf_band leaf $sinks(band) $::leaf_fanout]
-    set branches [plan_group clk_branch_band branch $leaves $::branch_fanout]
+    set branches [plan_group clk_branch_band branch $leaves $::band_branch_fanout]
     set all_band [concat $sinks(band) $gates(band) $large(band)]
     set xs [lmap item $all_band {lindex $item 1}]
     set band_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
@@ -474,7 +488,7 @@ proc plan_core_tree {} {
             }
             if {[llength $loads]} {
                 lassign [centroid_of $loads] - line_y
-                dict set side_taps $half [list $line_y [plan_group clk_tap_band_${side}_$half branch $loads $::tap_fanout $line_y]]
+                dict set side_taps $half [list $line_y [plan_group clk_tap_band_${side}_$half branch $loads $::band_tap_fanout $line_y]]
             }
         }
         foreach gate $gates(band) {
@@ -487,6 +501,7 @@ proc plan_core_tree {} {
             set all_loads [concat $all_loads [lindex $item 1]]
         }
         lassign [centroid_of $all_loads] side_x -
+        set side_x [expr {max($band_x - $::band_spine_reach, min($band_x + $::band_spine_reach, $side_x))}]
         set root_net [plan_pair clk_root_band_$side [expr {$pin_x + $offset}] [expr {$pin_y + 8.0}] $port_net clk_trunk_root_band_$side]
         set reach [dict get $::centre_reach $side]
         set distance [expr {abs($side_x - $pin_x) + abs($band_y - $pin_y)}]
@@ -524,9 +539,7 @@ proc plan_core_tree {} {
         }
         set root_points [concat [list [list - $pin_x $pin_y] [list - $centre_x $centre_y]] $side_large]
         if {[llength $side_large] && [span_of $root_points] > $::large_root_span} {
-            set offset [expr {$offset - 12.0}]
-            connect_all $side_large [plan_pair clk_root_large_$side [expr {$pin_x + $offset}] [expr {$pin_y + 8.0}] \
-                $port_net clk_trunk_root_large_$side]
+            connect_all $side_large $trunk_feed
         } else {
             connect_all $side_large $root_net
         }

@@ -30,7 +30,7 @@ set strips [list \
 # floorplan's halo)
 set sram_gates [place_sram_clock_gates 10.0]
 
-global_placement -timing_driven -density 0.55 -random_seed 1
+global_placement -timing_driven -density $place_density -random_seed 1
 
 foreach strip $strips {
     odb::dbBlockage_destroy $strip

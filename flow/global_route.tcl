@@ -25,11 +25,11 @@ assign_clock_rules
 # logic band is densest, and 0.25 still left single tracks over there, while the layers are used to
 # only 11 to 15% overall and detailed routing closes in a few passes. A cut of 0.1 on met3 left two
 # horizontal edges one track over at the mouth of the channel east of pool bank 1, with raw tracks
-# free, so met3 keeps 0.05 (met3 is 16% used).
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.0
-set_global_routing_layer_adjustment met4 0.1
+# free, so met3 is not cut (met3 is 16% used). The configuration gives the cuts
+# (flow/config).
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Stop on any edge over its cut capacity, which the router otherwise accepts while raw tracks
 # remain

@@ -3,6 +3,9 @@
 include = "signoff/osm_top_64.limits.toml"
 design = "designs/osm_top_64.json"
 
+# About 1.5 times osm_top's cells, so every tool gets twice its time
+patience = 2
+
 # The netlist of synthesis, and the routed design and GDS of the later stages
 [files]
 synth = "build/osm_top_64/synth/osm_top.v"
