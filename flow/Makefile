@@ -88,7 +88,7 @@ flow: timing
 CLOCK_TCL = flow/clock_checks.tcl flow/clock_plan.tcl flow/clock_gates.tcl
 TIMED_TCL = $(CLOCK_TCL) flow/corners.tcl flow/slack_report.tcl constraints/osm_top.shift.sdc constraints/osm_top.capture.sdc
 GDS = $(FLOW_BUILD)/osm_top.gds
-LAYOUT_BUILD ?= build/layout
+LAYOUT_BUILD ?= $(CONFIG_BUILD)/layout
 PICTURE_RUN = env QT_QPA_PLATFORM=offscreen openroad -exit
 
 clock_tree: detail_place
