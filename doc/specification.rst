@@ -1904,6 +1904,55 @@ For ``osm_top`` the rules give the values that release 2.0 fixed in the
 plan. The values of ``osm_top_64`` are those that the clock-tree stage
 reported for the trial at 64 flows (run record Trial at 64 flows).
 
+Net bounds and the derivative's plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 64 flows the band is 3,726 um wide and 800 um deep, with 11,180 sinks,
+and each side's centroid lies about 900 um from the ``core_clk`` pin. Built
+by the release 2.0 plan unchanged, the trial's ``core_clk`` tree arrived up to
+3.41 ns at ss (target 3.2 ns) with 0.58 ns of skew, and 73 tree pins read
+over the 0.22 ns transition limit, up to 0.35 ns (run record Release 3.0
+layout). The plan therefore bounds each net by length, with limits that the
+``osm_top`` tree already keeps, so that ``osm_top`` builds the same tree:
+
+- A root pair's net reaches at most 900 um towards its side's centre pair.
+  Where a side's large gates would stretch it past 900 um, they hang on the
+  trunk's root pair, whose net passes them.
+- A side's gates pair whose net would span more than 700 um is split in two.
+- A buffer beside a gate takes two loads only if both lie within 400 um of
+  the gate. A tap of a gate's tree that lies further out stands a third of
+  the way from its branches towards the gate, where the tap's net and the
+  buffer's carry about equal wire.
+- In the band, a spine's loads beyond its first segment hang on a second pair
+  beside the first, fed from the same net, where all of them lie within
+  1,000 um. They then sit no deeper than the rest of the band, where a
+  repeater pair would add a pair's delay that every other branch is padded
+  to.
+- A gate whose registers are reached through branches is balanced by its
+  branches only, so that the gate and its branches are never both padded.
+
+``osm_top_64`` also sets these values of the plan (``flow/config/osm_top_64.tcl``):
+
+=================================== ============ ============== ==============================================
+Setting                             ``osm_top``  ``osm_top_64`` Reason
+=================================== ============ ============== ==============================================
+Band spine start from band middle   centroid     at most 700 um The side centroid lies 903 um (west) and
+                                                                910 um (east) out, so the centre pair's net
+                                                                ran over 700 um of wire
+Centre pair reach (west, east)      0.8, 0.5     0.9, 0.6       The centre pair then stands near the spine
+                                                                start, with a root net of up to 950 um
+Root net reach                      900 um       950 um         As above
+Branches on a band tap              4            3              The denser band's tap nets read up to 0.25 ns
+Leaves on a band branch             5            4              Likewise for its branch nets
+Spine segment                       700 um       600 um         The channel spine's far segments
+Small gates on one gates pair       16           24             Fewer pairs on the west side's gate feed
+=================================== ============ ============== ==============================================
+
+With these values the 64-flow tree reads at most 0.222 ns at ss on the flow's
+extraction, with an insertion of 3.018 ns and 0.368 ns of skew over every
+``core_clk`` sink (run record Release 3.0 layout, which also gives the
+figures on sign-off's extraction).
+
 ``lclk`` and ``hclk``
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -25,10 +25,16 @@ module netlist_scan_tb;
   logic        cli_valid = 1'b0;
   wire         cli_ready;
   logic [31:0] cli_data = '0;
-  logic [4:0]  cli_flow = '0;
+  // cli_flow width of the configuration
+`ifdef OSM_NUM_FLOWS
+  localparam int FW = $clog2(`OSM_NUM_FLOWS);
+`else
+  localparam int FW = 5;
+`endif
+  logic [FW-1:0] cli_flow = '0;
   logic        cli_last = 1'b0;
   wire         cli_credit;
-  wire  [4:0]  cli_credit_flow;
+  wire  [FW-1:0] cli_credit_flow;
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b1;
   wire  [31:0] tx_data;
