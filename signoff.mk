@@ -238,7 +238,8 @@ CLOCK_RULE_LEFS ?= $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(F
 
 clock-rule:
 	@mkdir -p $(OWN_BUILD)
-	$(PYTHON_EXE) scripts/clock_rule_check.py $(CLOCK_RULE_DEF) $(addprefix --lef ,$(CLOCK_RULE_LEFS)) --report $(OWN_BUILD)/clock_rule.txt
+	$(PYTHON_EXE) scripts/clock_rule_check.py $(CLOCK_RULE_DEF) $(addprefix --lef ,$(CLOCK_RULE_LEFS)) --report $(OWN_BUILD)/clock_rule.txt || \
+	    { echo "clock-rule: failed items: $$(awk '$$1 != "clock" && / FAIL,/ { print $$1 }' $(OWN_BUILD)/clock_rule.txt | sort -u | tr '\n' ' ')"; exit 1; }
 
 clock-rule-selftest:
 	@mkdir -p $(OWN_BUILD)
