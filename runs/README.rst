@@ -272,6 +272,15 @@ in the records.
      - 0 (router)
      - 44.90% utilization; core_clk insertion 3.407 ns over the 3.2 ns target
      - 9081dbb
+   * - release_3_0_layout (``osm_top_64``)
+     - routed, extracted
+     - +0.48 (flow)
+     - 0.00
+     - +0.11 (ff)
+     - 0
+     - 0 (router)
+     - 44.96% utilization; core_clk insertion 3.018 ns, skew 0.368 ns at ss; 15 tree pins over 0.22 ns by at most 0.0024 ns (flow extraction)
+     - 6b58798
 
 Records:
 
@@ -281,6 +290,11 @@ Records:
   paths and the whole sign-off of the release 2.0 layout.
 - ``release_2_0.rst``: release 2.0's ``make signoff`` from a clean clone, its
   release run, hand-off views and CI.
+- ``trial_64.rst``: the 64-flow derivative at synthesis and placement, its
+  outline, and why its RTL stays as released.
+- ``release_3_0_layout.rst``: the derivative's layout, its clock trees in
+  three rounds against ``osm_top``, routing with the clock rule, its own
+  checks, and the rebuild that shows ``osm_top`` unchanged.
 - ``trial_placement.rst``: the placed design at 32 flows, slack per clock and
   the pool read paths.
 - ``first_routed.rst``: clock trees, routing and GDS, with the lane table and
