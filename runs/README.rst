@@ -290,8 +290,6 @@ Records:
   paths and the whole sign-off of the release 2.0 layout.
 - ``release_2_0.rst``: release 2.0's ``make signoff`` from a clean clone, its
   release run, hand-off views and CI.
-- ``trial_64.rst``: the 64-flow derivative at synthesis and placement, its
-  outline, and why its RTL stays as released.
 - ``release_3_0_layout.rst``: the derivative's layout, its clock trees in
   three rounds against ``osm_top``, routing with the clock rule, its own
   checks, and the rebuild that shows ``osm_top`` unchanged.
