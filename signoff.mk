@@ -19,7 +19,7 @@ OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OWN_CHECKS = lane-table clock-tree utilization netlist-reset scan-shift npc-pairs bufmgr-checks sram-derates spare-table \
     gating-checks clock-rule clock-slew duty-cycle toggle-checks toggle-netlist
 
-.PHONY: own-checks own-checks-selftest signoff lane-table-doc spare-table-doc sram-paths sram-budget-doc sram-derates-report \
+.PHONY: own-checks own-checks-selftest signoff signoff-config lane-table-doc spare-table-doc sram-paths sram-budget-doc sram-derates-report \
     gating-checks-survivors toggle-case $(OWN_CHECKS) \
     $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -120,6 +120,18 @@ listed-misses-selftest:
 # Rebuild the layout to GDS and sign it off with the own checks. Every step runs, and any failing
 # fails.
 signoff:
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    echo "=== signoff of $$config"; \
+	    env -u FLOW_BUILD -u NETLIST -u OSM_CONFIG -u OSM_DEFINES $(OWN_MAKE) CONFIG=$$config signoff-config || status=1; \
+	done; \
+	exit $$status
+
+# Both configurations, one after the other, each in its own build folder. The flow exports its
+# folders, so each configuration starts without them.
+SIGNOFF_CONFIGS ?= osm_top osm_top_64
+
+signoff-config:
 	$(MAKE) --no-print-directory -f flow/Makefile flow layout
 	@status=0; \
 	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(CONFIG_BUILD)/signoff/full || status=1; \
