@@ -274,7 +274,7 @@ CLOCK_SPEF_DIR ?= $(CONFIG_BUILD)/signoff/full/parasitics
 
 clock-slew:
 	@mkdir -p $(OWN_BUILD)
-	@status=0; rm -f $(OWN_BUILD)/clock_slew.txt; \
+	@status=0; missing=0; items=""; rm -f $(OWN_BUILD)/clock_slew.txt; \
 	for corner in ss tt ff; do \
 	    rm -f $(OWN_BUILD)/clock_slew_$$corner.txt; \
 	    echo "clock-slew: $$corner corner, log in $(OWN_BUILD)/clock_slew_$$corner.log"; \
@@ -282,8 +282,10 @@ clock-slew:
 	        $(PNR_RUN) scripts/clock_slew.tcl > $(OWN_BUILD)/clock_slew_$$corner.log 2>&1 || status=1; \
 	    if [ -f $(OWN_BUILD)/clock_slew_$$corner.txt ]; then cat $(OWN_BUILD)/clock_slew_$$corner.txt >> $(OWN_BUILD)/clock_slew.txt; \
 	        echo >> $(OWN_BUILD)/clock_slew.txt; sed -n '/^Parasitics/p;/^mode  *clock/,/^$$/p;/^clock slew/p' $(OWN_BUILD)/clock_slew_$$corner.txt; \
-	    else tail -5 $(OWN_BUILD)/clock_slew_$$corner.log; echo "clock-slew: no table at $$corner"; status=1; fi; \
+	        if grep -q "^clock slew $$corner: FAIL" $(OWN_BUILD)/clock_slew_$$corner.txt; then items="$$items $$corner"; fi; \
+	    else tail -5 $(OWN_BUILD)/clock_slew_$$corner.log; echo "clock-slew: no table at $$corner"; status=1; missing=1; fi; \
 	done; \
+	if [ $$status -ne 0 ] && [ $$missing -eq 0 ]; then echo "clock-slew: failed items:$$items"; fi; \
 	exit $$status
 
 clock-slew-selftest:
