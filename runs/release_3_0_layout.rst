@@ -90,7 +90,8 @@ The second row's tree was not measured by the tree check. Of the settings
 that were tried, a lower placement density (0.45) spread the band and raised
 the worst pin to 0.285 ns; a second spine inverter hung on the first
 spine pair's middle net loaded its first inverter and gave 0.269 ns; 18 registers a leaf or 200 um leaves
-moved the misses into the pacer's gated trees (16 and 13 pins). The released
+moved the misses into the pacer's gated trees (16 and 13 pins), and 500 um
+spine segments into the east band's centre net (14 pins, up to 0.228 ns). The released
 settings leave 15 pins over the limit by at most 0.0024 ns on the flow's
 extraction: leaf pins of the ingress receiver, two spare flip-flops, the west
 side's gate feed and one east band spine. Sign-off's extraction is read by

@@ -35,3 +35,16 @@ osm_top-eco,setup_slack_ns,0.194795
 osm_top-eco,synth_cells,31751
 osm_top-eco,timed_endpoints,37922
 osm_top-eco,wire_length_um,2.70438e+06
+osm_top_64,cell_area_um2,722806
+osm_top_64,core_area_um2,6.94228e+06
+osm_top_64,die_area_um2,7.02075e+06
+osm_top_64,excepted_endpoints,1140
+osm_top_64,exceptions,36
+osm_top_64,hold_slack_ns,0.108966
+osm_top_64,max_delays_ns,12
+osm_top_64,multicycles,-1
+osm_top_64,period_ns,12
+osm_top_64,setup_slack_ns,0.203345
+osm_top_64,synth_cells,50831
+osm_top_64,timed_endpoints,89800
+osm_top_64,wire_length_um,4.13171e+06
