@@ -281,6 +281,15 @@ in the records.
      - 0 (router)
      - 44.96% utilization; core_clk insertion 3.018 ns, skew 0.368 ns at ss; 15 tree pins over 0.22 ns by at most 0.0024 ns (flow extraction)
      - 6b58798
+   * - release_3_0_signoff (``osm_top_64``)
+     - whole sign-off
+     - +0.203
+     - 0.00
+     - +0.109 (ff)
+     - 0
+     - 0
+     - 23 checks pass, bench open on 4 listed runs; coverage, mutants, power, IR and goals need the workload run (listed)
+     - 6b58798
 
 Records:
 
@@ -290,6 +299,9 @@ Records:
   paths and the whole sign-off of the release 2.0 layout.
 - ``release_2_0.rst``: release 2.0's ``make signoff`` from a clean clone, its
   release run, hand-off views and CI.
+- ``release_3_0_signoff.rst``: the whole sign-off of the derivative's layout,
+  its timing by mode and corner, its own checks, and what the locked
+  testbench leaves open at 64 flows.
 - ``release_3_0_layout.rst``: the derivative's layout, its clock trees in
   three rounds against ``osm_top``, routing with the clock rule, its own
   checks, and the rebuild that shows ``osm_top`` unchanged.
