@@ -724,9 +724,10 @@ wide) and the clock-path limit of 0.22 ns were worked through again and held.
        ``limits_minima_sum``), run ``overload`` (``dr2_sum``,
        ``dr2_due_dropped``, ``period_shrink_applied``) and run
        ``period_shrink`` (``case2_period_applied``,
-       ``case2_new_flow_starts``, ``case2_new_flow_every_period``). To be
-       run at sign-off. The bench has no check of its own for an enabling
-       ``CTRL`` write that makes the minima exceed P.
+       ``case2_new_flow_starts``, ``case2_new_flow_every_period``). All
+       three runs pass in the sign-off of the release 3.0 layout (run record
+       Release 3.0 sign-off of osm_top_64). The bench has no check of its
+       own for an enabling ``CTRL`` write that makes the minima exceed P.
    * - RV-21
      - Counts computed against P = 128 that fall due in a period of 64 drop
        half of the announced containers, and an unsigned headroom of 64 less
@@ -740,7 +741,8 @@ wide) and the clock-path limit of 0.22 ns were worked through again and held.
        states this.
      - Runs ``period_shrink`` and ``overload`` of the bench at 64 flows
        (``case2_period_applied``, ``period_shrink_applied``,
-       ``dr2_due_dropped``). To be run at sign-off.
+       ``dr2_due_dropped``). Both pass in the sign-off of the release 3.0
+       layout.
    * - RV-22
      - A slot is 51.2 core cycles and a container 48 words, so the core may
        lose at most three cycles between containers. A pipeline stage added
@@ -757,9 +759,10 @@ wide) and the clock-path limit of 0.22 ns were worked through again and held.
        ``osm_top``.
      - The payload figure ``bench_payload_pct`` of the workload run at 64
        flows against the goal of at least 99.5% in the limits of
-       ``osm_top_64``, pending the sign-off run. To be run at sign-off.
-       The run misses at 64 flows on its pacer vectors (below). ``osm_top``
-       measures 100% (release 2.0).
+       ``osm_top_64``. The run prints a payload of 100.000% at 64 flows,
+       but it misses on its pacer vectors (below), and sign-off takes the
+       goal's figure only from a passing run, so the goal stays a listed
+       miss in tb/pending. ``osm_top`` measures 100% (release 2.0).
    * - RV-23
      - The macro stack takes about 1,053 um (two rows of about 446 um, the
        channel and the corridor), so a core 1,860 um high leaves a band of
@@ -777,8 +780,8 @@ wide) and the clock-path limit of 0.22 ns were worked through again and held.
        floorplan check passes (band 797.8 um deep, corridor 108.3 um, 200
        pins in the frozen order, 11,415 scan flops in the chains), and
        utilization is 44.19% placed and 44.90% on the first routed layout
-       (run record Trial at 64 flows). On the final layout, to be run at
-       sign-off.
+       (run record Trial at 64 flows). On the final layout utilization is
+       44.96% (run record Release 3.0 layout).
    * - RV-24
      - In release 2.0 the bench step with coverage and mutants took 529 s
        of CI's 1,044 s. The derivative's, on a design about 1.5 times
@@ -791,9 +794,10 @@ wide) and the clock-path limit of 0.22 ns were worked through again and held.
        and mutants run in ``make signoff``, and those of ``osm_top`` in CI
        judge the shared RTL and testbench.
      - CI's steps for ``osm_top_64`` (plain bench, synthesis, flow to
-       placement, early sign-off, floorplan check, equivalence): not run
-       yet. ``make signoff CONFIG=osm_top_64`` with the derivative's
-       coverage and mutants: to be run at sign-off.
+       placement, early sign-off, floorplan check, equivalence) run in a
+       second group beside ``osm_top``'s. The derivative's coverage and
+       mutants ran in its whole sign-off, where both stop on the workload
+       run's listed miss (tb/pending).
 
 The locked bench does not yet pass every run at 64 flows. The runs
 ``workload`` and ``pacer_spread`` fail there, because their pacer reference
