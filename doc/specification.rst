@@ -2265,7 +2265,12 @@ whatever its load (the five ``clkbuf_8`` leaves of the lanes and the framer
 aside), so the trees' power follows the number of leaves. The scaling by
 sinks holds only if the leaves of ``osm_top_64`` fill as well as those of
 ``osm_top``. The measured figure of the first sign-off of ``osm_top_64``
-decides the goal, and its run record compares it with this estimate.
+was to decide the goal. Sign-off measures power from the workload run on the
+final netlist, and at 64 flows that run misses on the locked testbench's
+32-flow pacer vectors, so the sign-off of the release 3.0 layout has no power
+figure and the goal stays open (run record Release 3.0 sign-off of
+osm_top_64). The layout has 1,518 tree cells against the 968 of ``osm_top``,
+about the 1.51 times its sinks that the estimate assumed.
 
 Scan
 ----
