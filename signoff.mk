@@ -19,7 +19,7 @@ OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OWN_CHECKS = lane-table clock-tree utilization netlist-reset scan-shift npc-pairs bufmgr-checks sram-derates spare-table \
     gating-checks clock-rule clock-slew duty-cycle toggle-checks toggle-netlist
 
-.PHONY: own-checks own-checks-selftest signoff lane-table-doc spare-table-doc sram-paths sram-budget-doc sram-derates-report \
+.PHONY: own-checks own-checks-selftest signoff signoff-config lane-table-doc spare-table-doc sram-paths sram-budget-doc sram-derates-report \
     gating-checks-survivors toggle-case $(OWN_CHECKS) \
     $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -120,6 +120,18 @@ listed-misses-selftest:
 # Rebuild the layout to GDS and sign it off with the own checks. Every step runs, and any failing
 # fails.
 signoff:
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    echo "=== signoff of $$config"; \
+	    env -u FLOW_BUILD -u NETLIST -u OSM_CONFIG -u OSM_DEFINES $(OWN_MAKE) CONFIG=$$config signoff-config || status=1; \
+	done; \
+	exit $$status
+
+# Both configurations, one after the other, each in its own build folder. The flow exports its
+# folders, so each configuration starts without them.
+SIGNOFF_CONFIGS ?= osm_top osm_top_64
+
+signoff-config:
 	$(MAKE) --no-print-directory -f flow/Makefile flow layout
 	@status=0; \
 	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(CONFIG_BUILD)/signoff/full || status=1; \
@@ -262,7 +274,7 @@ CLOCK_SPEF_DIR ?= $(CONFIG_BUILD)/signoff/full/parasitics
 
 clock-slew:
 	@mkdir -p $(OWN_BUILD)
-	@status=0; rm -f $(OWN_BUILD)/clock_slew.txt; \
+	@status=0; missing=0; items=""; rm -f $(OWN_BUILD)/clock_slew.txt; \
 	for corner in ss tt ff; do \
 	    rm -f $(OWN_BUILD)/clock_slew_$$corner.txt; \
 	    echo "clock-slew: $$corner corner, log in $(OWN_BUILD)/clock_slew_$$corner.log"; \
@@ -270,8 +282,10 @@ clock-slew:
 	        $(PNR_RUN) scripts/clock_slew.tcl > $(OWN_BUILD)/clock_slew_$$corner.log 2>&1 || status=1; \
 	    if [ -f $(OWN_BUILD)/clock_slew_$$corner.txt ]; then cat $(OWN_BUILD)/clock_slew_$$corner.txt >> $(OWN_BUILD)/clock_slew.txt; \
 	        echo >> $(OWN_BUILD)/clock_slew.txt; sed -n '/^Parasitics/p;/^mode  *clock/,/^$$/p;/^clock slew/p' $(OWN_BUILD)/clock_slew_$$corner.txt; \
-	    else tail -5 $(OWN_BUILD)/clock_slew_$$corner.log; echo "clock-slew: no table at $$corner"; status=1; fi; \
+	        if grep -q "^clock slew $$corner: FAIL" $(OWN_BUILD)/clock_slew_$$corner.txt; then items="$$items $$corner"; fi; \
+	    else tail -5 $(OWN_BUILD)/clock_slew_$$corner.log; echo "clock-slew: no table at $$corner"; status=1; missing=1; fi; \
 	done; \
+	if [ $$status -ne 0 ] && [ $$missing -eq 0 ]; then echo "clock-slew: failed items:$$items"; fi; \
 	exit $$status
 
 clock-slew-selftest:
