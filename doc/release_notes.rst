@@ -1,6 +1,189 @@
 Cuxhaven-OSM release notes
 ==========================
 
+Release 3.0
+-----------
+
+Release 3.0 adds ``osm_top_64``, a 64-flow derivative of the block in its own
+outline, as a second configuration beside ``osm_top``. It has the same RTL
+files, top module, testbench, clocks, modes, constraints, macros and pin
+order, and every limit of ``osm_top`` but the cell ceiling and the die area
+(design review, section Review of the release 3.0 plan). ``osm_top`` stays as
+released: a rebuild with the release 3.0 scripts gave its release 2.0 DEF and
+final netlist with the same MD5 sums (run record Release 3.0 layout of
+osm_top_64), so its release 2.0 sign-off stands. ``osm_top_64`` is not
+signed off. The whole sign-off of its release 3.0 layout passed 23 checks,
+timing in every mode and corner, DRC and LVS among them, and ended in
+SIGNOFF FAIL: the bench was open on four runs that miss on the locked
+testbench at 64 flows, and gate-level simulation, coverage, mutants, power,
+IR drop and the goals failed with them (run record Release 3.0 sign-off of
+osm_top_64). Each of these now stands in ``tb/pending`` with its reason, so
+the release run of ``osm_top_64`` cannot pass.
+
+Reasons
+~~~~~~~
+
+The product was planned at 64 flows, and release 2.0 was signed off at 32,
+the flow count that came nearest the planned 37,000 cells. A chip for a
+network with more and smaller clients needs 64 flows on the same line, with
+the average rate per flow halved. The trial at 64 flows placed and routed the
+unchanged RTL with timing to spare at ss, so the RTL needed no change (run
+record Trial at 64 flows).
+
+What changed
+~~~~~~~~~~~~
+
+- The configuration is chosen by a define. The package takes ``NUM_FLOWS``
+  from ``OSM_NUM_FLOWS``, which ``designs/osm_top_64.json`` sets to 64, and
+  is 32 otherwise, so the RTL is never copied. ``cli_flow`` and
+  ``cli_credit_flow`` grow to 6 bits, which gives 200 signal pins in the same
+  frozen order (interface, section Ports). Synthesis, the equivalence
+  reference, the own RTL checks and the netlist benches take the define from
+  the configuration.
+- Each configuration has its own build folder and settings.
+  ``make CONFIG=osm_top_64`` builds the derivative in ``build/osm_top_64``
+  from ``flow/config/osm_top_64.tcl`` (core sites and rows, logic band depth,
+  pin group starts, placement density, routing cuts and clock plan settings)
+  and ``flow/config/osm_top_64.mk`` (build folder, define and listed bench
+  checks). ``signoff/osm_top_64.toml`` is its sign-off configuration, with
+  the locked limits of ``signoff/osm_top_64.limits.toml``.
+- The floorplan, pin, power grid, clock plan and spare scripts find the core,
+  the macros and the pins by query and read the configuration's settings.
+  The clock plan derives its trunk column, band top, trunk foot, channel and
+  north pairs and corridor floor from the placed macros (specification,
+  section Clock trees).
+- The clock plan bounds each net by length, with limits that ``osm_top``'s
+  tree already keeps, so that ``osm_top`` builds the same tree. The
+  derivative has its own plan settings for its wider and denser band: spines
+  within 700 um of the band's middle, centre pairs at 0.9 and 0.6 of the way
+  out with root nets up to 950 um, taps of 3 and branches of 4, spine
+  segments of 600 um and small gates in groups of 24.
+- Placement density and global routing cuts are settings of each
+  configuration. The derivative routes met1 and met2 with cuts of 0.15 in
+  place of 0.2, because its denser ingress left single edges one track over
+  capacity at 0.2.
+- The own checks run for each configuration with its define and write their
+  figures in its own folder. A bench run that ``tb/pending`` lists passes an
+  own check's bench verdict only when every failing check of the run is one
+  that the configuration lists, and an own check that fails on an item with a
+  row in ``tests/pending_own.txt`` is a listed miss. A row under which nothing
+  fails fails the own checks.
+- Sign-off takes one list of open items, so ``signoff/pending`` is replaced by
+  ``tb/pending``, which holds the derivative's four listed bench runs.
+- CI runs in two groups side by side. ``osm_top``'s group is that of release
+  2.0. The derivative's group has seven steps: the design check, a plain run
+  of the testbench without coverage and mutants, synthesis, the flow through
+  detailed placement, early sign-off, the floorplan and scan check and the
+  equivalence proof. ``osm_top``'s coverage and mutants in CI judge the shared
+  RTL and testbench, and the derivative's run in its ``make signoff``.
+- The floorplan check holds each layout to its own configuration's outline,
+  and fails each layout against the other's settings.
+- The hand-off views are built per configuration, in its own build folder
+  (``make CONFIG=osm_top_64 handoff``). Only ``osm_top``'s hand-off writes
+  ``doc/lane_table.rst``.
+
+The two configurations
+~~~~~~~~~~~~~~~~~~~~~~
+
+Cells per unit are from each configuration's synthesis. The other figures of
+``osm_top`` are those of release 2.0. Those of ``osm_top_64`` are of the
+layout of commit 6b58798: the own checks of that layout, the flow's final
+reports and its whole sign-off (run record Release 3.0 sign-off of
+osm_top_64). Timing is sign-off's worst slack over every path, on its
+extraction, in ns.
+
+============================================ ======================== ========================
+Figure                                       ``osm_top``              ``osm_top_64``
+============================================ ======================== ========================
+Slot pacer, synthesized cells                11,650                   22,679
+Ingress writer                               6,909                    12,427
+Registers                                    4,480                    6,155
+Rate controller                              3,281                    3,425
+Async FIFO                                   2,045                    2,038
+Assembler                                    1,853                    2,075
+Buffer manager                               1,189                    1,200
+Lane transmitter, AHB-Lite slave, pool, top  897                      841
+Synthesized cells in all                     32,304                   50,840
+Standard and spare cells, routed             38,297 and 429           59,896 and 637
+Core, um                                     3,551.20 x 1,776.16      3,726.00 x 1,863.20
+Die area (goal), mm2                         6.382 (6.39)             7.021 (7.2)
+Utilization                                  45.36%                   44.96%
+func setup, ss / tt / ff                     +0.199 / +0.246 / +0.246 +0.203 / +0.249 / +0.247
+func hold, ss / tt / ff                      +0.258 / +0.170 / +0.098 +0.246 / +0.214 / +0.109
+shift and capture setup, ss                  +2.283                   +2.400
+shift hold, ss / tt / ff                     +0.534 / +0.231 / +0.120 +0.492 / +0.214 / +0.109
+capture hold, ss / tt / ff                   +0.373 / +0.231 / +0.120 +0.492 / +0.214 / +0.109
+Worst SRAM read setup at ss                  +1.11                    +0.484
+``core_clk`` skew, insertion at ss           0.449, 2.897             0.368, 3.018
+``core_clk`` skew, insertion at ff           0.177, 1.086             0.155, 1.127
+``lclk`` skew, insertion at ss               0.355, 2.193             0.186, 2.254
+``lclk`` skew, insertion at ff               0.146, 0.849             0.102, 0.879
+Tree cells                                   968                      1,518
+Clock nets above the leaves under their rule 474 of 474               740 of 740, one wire
+                                                                      at 0.520 um
+Worst clock-path transition, ss / tt / ff    0.208 / 0.128 / 0.095    0.228 / 0.136 / 0.102
+Lanes at ss                                  -0.186 to -0.091         -0.196 to -0.099
+Lanes at ff                                  -0.083 to -0.068         -0.086 to -0.069
+``tx_fclk`` spread, ss and ff                0.051, 0.019             0.041, 0.014
+Power at tt in the workload run (goal 85)    69.97 mW                 not measured,
+                                                                      estimate 84.45 mW
+============================================ ======================== ========================
+
+``osm_top``'s transition figures are from the own clock slew check of release
+2.0, and ``osm_top_64``'s from the same check on sign-off's extraction of its
+layout, where 11 of 14,051 ``core_clk`` tree pins exceed 0.22 ns at ss.
+Sign-off measures power from the workload run on the final netlist, which
+at 64 flows misses on the locked 32-flow pacer vectors, so the derivative has
+only the specification's estimate per class (specification, section Power).
+Its trees have 1.57 times the cells of ``osm_top``'s (1,518 against 968) for
+1.51 times the sinks, which the estimate scaled by.
+
+Open items of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``osm_top``'s open items of release 2.0 stay open, and ``osm_top_64`` shares
+them. The derivative adds these:
+
+- Four runs of the locked testbench fail at 64 flows and are listed in
+  ``tb/pending``. ``workload`` and ``pacer_spread`` compare the pacer with
+  vectors made for 32 flows, ``credits`` and ``line_stall`` time their trials
+  around a ``CTRL`` write that takes 32 core cycles longer at 64 flows, and
+  ``pacer_spread`` runs flow 0 at a count of 1 and cuts a period that the
+  rate pass over 64 flows outlasts. The design does what the specification
+  says in each, and the other checks of these runs pass. Gate-level
+  simulation misses the same runs on both netlists, and coverage, mutants,
+  power, IR drop and the payload goal, which need the workload run to pass,
+  have no figure at 64 flows. ``tb/pending`` lists each of these.
+- ``pacer_spread`` reaches none of the buffer manager checker's three
+  same-flow bypass covers at 64 flows, and one met3 wire runs 0.520 um from a
+  trunk net where the clock rule asks 0.600 um. Both are listed misses of the
+  own checks.
+- On sign-off's extraction 11 ``core_clk`` tree pins exceed the 0.22 ns
+  clock-path limit at ss by at most 0.008 ns. tt and ff pass. It is a listed
+  miss of the own checks.
+- The release run of ``osm_top_64``, in which nothing may be open, cannot
+  pass while the rows of ``tb/pending`` stand.
+- ``make signoff`` of both configurations from a clean clone has not been
+  run at release 3.0, nor a sign-off of ``osm_top_64`` against the rows that
+  ``tb/pending`` now holds.
+
+Rebuilding releases 3.0, 2.0, 1.3, 1.2, 1.1 and 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is rebuilt in a clean clone at its commit. ``make signoff``
+builds each configuration in turn from the RTL to GDS in its own build
+folder, runs its whole sign-off, the own checks and the SRAM path report,
+and fails if any fails. ``make signoff SIGNOFF_CONFIGS=osm_top`` and ``make
+signoff SIGNOFF_CONFIGS=osm_top_64`` do the same for one configuration. The
+derivative's sign-off reads ``tb/pending``, and its own checks judge their
+failures against ``tests/pending_own.txt``. ``signoff run
+signoff/osm_top.toml --release -j 8 --out build/signoff/release`` then checks
+``osm_top``'s release bars, and ``make handoff`` and ``make CONFIG=osm_top_64
+handoff`` build the hand-off views. Release 2.0 is commit
+cf44e41 and is rebuilt there by ``make signoff`` and its release run, as
+described under Release 2.0 below. Releases 1.3, 1.2, 1.1 and 1.0 are
+rebuilt from their own commits as described under each release.
+
 Release 2.0
 -----------
 
