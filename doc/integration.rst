@@ -18,6 +18,12 @@ scan flip-flops on their domain's tree, reset and chain. Release 2.0 is signed
 off by ``make signoff`` from a clean clone. The release run is recorded in
 ``runs/release_2_0.rst`` (run record Release 2.0 sign-off).
 
+The block comes in two configurations of the same RTL. ``osm_top`` has 32
+flows and is signed off at release 2.0. ``osm_top_64`` has 64 flows in a
+larger outline, added in release 3.0, and is described under The 64-flow
+derivative below. The rest of this guide describes ``osm_top``, and what it
+says holds for both configurations unless that section says otherwise.
+
 The figures below are of the layout that the flow builds at commit f61af43,
 and each names the run that made it: the whole sign-off of that layout, the
 flow's final reports, the own checks of ``make own-checks``, or ``make
@@ -953,6 +959,312 @@ setup is in the register block (``u_regs.cmd_addr[5]`` to
 check at ``u_ahb.bus_wdata[8]``, whose reset comes from ``u_fab_rst.sync``
 (+0.098 ns at ff). The worst slacks of shift and capture are given under Scan
 and test mode.
+
+The 64-flow derivative
+----------------------
+
+``osm_top_64`` is the same block with ``NUM_FLOWS`` = 64, for a network with
+more and smaller clients on the same line. It has the same RTL files, top
+module, clocks, modes, constraints, port budgets, macros and frozen pin
+order, so the sections above apply to it but for the figures here. Its views
+are built by ``make CONFIG=osm_top_64 handoff`` into
+``build/osm_top_64/handoff`` under the same names. The figures are of the
+layout that the flow builds at commit 6b58798 (run record Release 3.0 layout
+of osm_top_64) and name the run that made them: the whole sign-off of that
+layout (run record Release 3.0 sign-off of osm_top_64), the flow's final
+reports, the own checks of ``make CONFIG=osm_top_64 own-checks`` and ``make
+CONFIG=osm_top_64 handoff``, whose views pass their own check.
+``osm_top_64`` is not signed off. Its sign-off passes every check of the
+layout, timing, decks and clocks, but four runs of the locked testbench miss
+at 64 flows on checks built for 32 flows, and the checks that need them
+fail with them (gate-level simulation, coverage, mutants, power, IR drop and
+the payload and power goals). The release notes give the reasons (Release
+3.0).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 3,746.24 by 1,874.08 um (7,020,753 um2), 2:1 with its long side
+south. The rows start 10.12 um inside the west and east edges and 5.44 um
+inside the south and north edges, as in ``osm_top``, which gives a core of
+3,726.00 by 1,863.20 um at 44.96% utilization (own utilization check).
+
+All 200 signal pins are on met2 on the south edge, in the frozen order west
+to east, with the shapes, bit order and pitches of ``osm_top``.
+``cli_flow`` and ``cli_credit_flow`` are 6 bits wide, so each bus has a bit
+[5] east of bit 4. The client group starts 60 um further east, so that it
+ends about 30 um west of the core's middle, and the lanes and the line keep
+``osm_top``'s distance from the core's east edge. The pin centres are those of
+the routed DEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Group
+     - Pins
+     - Pin centres (x, um)
+     - Pitch (um)
+   * - Test
+     - as ``osm_top``
+     - 20.01 to 190.21
+     - 10.0
+   * - AHB-Lite
+     - as ``osm_top``
+     - 260.13 to 900.45
+     - 7.36
+   * - Client bus
+     - ``cli_flow[0:5]`` and ``cli_credit_flow[0:5]``, otherwise as
+       ``osm_top``
+     - 1,210.03 to 1,841.15
+     - 12.88
+   * - Lane 0
+     - as ``osm_top``
+     - 3,074.87 to 3,124.55
+     - 5.52
+   * - Lane 1
+     - as ``osm_top``
+     - 3,194.93 to 3,244.61
+     - 5.52
+   * - Lane 2
+     - as ``osm_top``
+     - 3,314.99 to 3,364.67
+     - 5.52
+   * - Lane 3
+     - as ``osm_top``
+     - 3,435.05 to 3,484.73
+     - 5.52
+   * - Line
+     - as ``osm_top``
+     - 3,595.13 to 3,628.25
+     - 11.04
+
+The nine SRAMs stand in the same two rows and order as in ``osm_top``, above
+a logic band of 800 um, mirrored (FS) so that their read ports face south. A
+soft placement blockage covers the rows, the channel and the north corridor
+from y = 793.24 um to the top of the core.
+
+=========== ========================== ===================
+Name        Instance                   Origin (x, y, um)
+=========== ========================== ===================
+P0          ``u_pool.g_bank[0]``       159.16, 805.56
+P1          ``u_pool.g_bank[1]``       902.06, 805.56
+L0          ``u_bufmgr.u_link_lo``     1,644.96, 803.24
+P2          ``u_pool.g_bank[2]``       2,160.16, 805.56
+P3          ``u_pool.g_bank[3]``       2,903.06, 805.56
+D           ``u_bufmgr.u_desc``        159.16, 1,316.16
+P4          ``u_pool.g_bank[4]``       902.06, 1,316.16
+L1          ``u_bufmgr.u_link_hi``     1,644.96, 1,313.84
+P5          ``u_pool.g_bank[5]``       2,160.16, 1,316.16
+=========== ========================== ===================
+
+Clocks and lanes
+~~~~~~~~~~~~~~~~
+
+The clocks, their targets and the constraints are those of ``osm_top``. The
+trees are built from the same plan with the derivative's own settings
+(specification, section Clock trees), from clock cells only: 1,518 tree
+cells, among them 1,053 ``clkbuf_16``, 46 pairs of ``clkinv_4`` and
+``clkinv_16`` and 119 clock gates. The figures come from the own clock tree
+check and lane table on extracted wires, with maximum RC at ss and minimum RC
+at ff, and count every sink, the 98 spare flip-flops and the 18 SRAM clock
+pins among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 24 22 22
+
+   * - Clock
+     - Sinks
+     - Tree target
+     - Skew, insertion at ss
+     - Skew, insertion at ff
+   * - ``core_clk``
+     - 11,180
+     - skew 0.6 ns, insertion 3.2 ns
+     - 0.368, 3.018 ns
+     - 0.155, 1.127 ns
+   * - ``lclk``
+     - 160
+     - skew 0.5 ns, insertion 2.7 ns
+     - 0.186, 2.254 ns
+     - 0.102, 0.879 ns
+   * - ``hclk``
+     - 93
+     - none stated
+     - 0.208, 1.346 ns
+     - 0.063, 0.497 ns
+   * - ``tx_fclk[3:0]``
+     - 4 ports
+     - within 1.5 ns of one another
+     - 0.041 ns apart
+     - 0.014 ns apart
+
+At the pins each lane's data and control change -0.196 to -0.099 ns from the
+rising edge of its ``tx_fclk`` at ss and -0.086 to -0.069 ns at ff, inside
+the window of +-0.6 ns. In the flow's final timing the worst lane output
+slack is +0.204 ns setup and +0.241 ns hold at ss, and +0.248 ns and
++0.425 ns at ff. The lane table of ``build/osm_top_64/signoff_own`` lists each
+lane. ``doc/lane_table.rst`` stays ``osm_top``'s.
+
+In sign-off's timing the worst slacks of the derivative are +0.203 ns setup
+(``tx_data[10]``) and +0.246 ns hold (``tx_data[23]``) at ss in ``func``, and
++0.109 ns hold at ff (a FIFO word register's scan input). ``shift`` and
+``capture`` keep +2.400 ns of setup at ss. Sign-off found a skew at the port
+registers of at most 0.150 ns on ``core_clk``, 0.026 ns on ``lclk`` and
+0.090 ns on ``hclk`` at ss, against its limits of 0.5, 0.5 and 0.6 ns, and
+129 ps at the clock pins at tt (limit 150 ps).
+
+The own clock slew check on sign-off's extraction finds the worst tree pin at
+0.228 ns at ss, 0.136 ns at tt and 0.102 ns at ff in each mode. At ss 11 of
+the 14,051 ``core_clk`` tree pins exceed the 0.22 ns limit, by at most
+0.008 ns, so the limit is not met there. It is a listed miss of the own
+checks.
+
+The mean register arrivals, late with derates, in the flow's final clock
+reports, against which the client bus and the AHB-Lite port are budgeted:
+
+========== ======== ========
+Clock      ss       ff
+========== ======== ========
+core_clk   2.834 ns 1.049 ns
+lclk       2.163 ns 0.829 ns
+hclk       1.276 ns 0.487 ns
+========== ======== ========
+
+At ss a client input may therefore change no earlier than 2.834 ns after the
+``core_clk`` edge at the pin, and must arrive no later than 2.834 + 4.8 =
+7.634 ns after it.
+
+The framer margins follow from the derivation under Framer capture above,
+with D from ``make CONFIG=osm_top_64 duty-cycle`` on the derivative's layout,
+with extracted wires, maximum RC at ss and minimum RC at ff. Times are in ns
+after the rising edge of ``tx_fclk[i]`` at its pin, and D again includes the
+share of the ``lclk`` port's input driver (0.012 ns at ss, 0.005 ns at ff).
+The SRAM clock pins lose -0.036 to -0.145 ns of their high phase at ss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 16 16 16 16
+
+   * - Lane
+     - Corner
+     - D
+     - Earliest fall
+     - Setup margin
+     - Latest fall
+     - Hold margin
+   * - 0
+     - ss
+     - -0.092
+     - 5.668
+     - 5.452
+     - 6.948
+     - 5.302
+   * - 1
+     - ss
+     - -0.091
+     - 5.669
+     - 5.453
+     - 6.949
+     - 5.301
+   * - 2
+     - ss
+     - -0.097
+     - 5.663
+     - 5.447
+     - 6.943
+     - 5.307
+   * - 3
+     - ss
+     - -0.095
+     - 5.665
+     - 5.449
+     - 6.945
+     - 5.305
+   * - 0
+     - ff
+     - -0.027
+     - 5.733
+     - 5.517
+     - 7.013
+     - 5.237
+   * - 1
+     - ff
+     - -0.026
+     - 5.734
+     - 5.518
+     - 7.014
+     - 5.236
+   * - 2
+     - ff
+     - -0.028
+     - 5.732
+     - 5.516
+     - 7.012
+     - 5.238
+   * - 3
+     - ff
+     - -0.026
+     - 5.734
+     - 5.518
+     - 7.014
+     - 5.236
+
+Power
+~~~~~
+
+The supply pins are horizontal straps on met5, 1.6 um wide, from x = 10.12 um
+to x = 3,736.12 um, at a pitch of 54.4 um for each net and 27.2 um apart from
+one another, as in ``osm_top``. The taller core gives ``VDD`` 34 straps with
+centre lines from y = 46.24 to 1,841.44 um, and ``VSS`` 35 from y = 19.04 to
+1,868.64 um. The derivative has no short ``VSS`` strap. Join the chip's met5
+straps to them as for ``osm_top``.
+
+Sign-off measures power from the workload run on the final netlist, and its
+IR drop analysis takes its currents from that power. At 64 flows the
+workload run misses on the locked testbench's 32-flow pacer vectors, so the
+whole sign-off of the release 3.0 layout has no power figure and no IR drop
+for the derivative. The specification estimates the power per class from
+``osm_top``'s release 2.0 figures at 84.45 mW at tt in the workload run,
+against the 85 mW goal: 33.43 mW in the SRAMs, 21.80 mW in the flip-flops,
+19.76 mW in the clock trees and gates and 9.46 mW in other logic. The block's
+share of the 3% IR drop limit is therefore not measured, and the chip's share
+cannot yet be set from it. The 46,492 decap cells hold about 2.17 nF between
+the rails (own utilization check).
+
+Scan, spares and test
+~~~~~~~~~~~~~~~~~~~~~
+
+The eight chains keep their clocks and roles. The flow stitched 11,415 scan
+flip-flops: six chains of 1,860 or 1,861 on ``core_clk``, 160 on ``lclk`` and
+93 on ``hclk``. The own scan shift simulation of the final netlist shifted
+every chain at its full length in 3,738 cycles, with no SRAM clock edge and
+no chip select. The block holds 49 clusters of 637 spare cells, with 98 spare
+flip-flops (90 on ``core_clk``, 4 each on ``lclk`` and ``hclk``), each on its
+domain's tree, reset and chain (own spare table of ``make CONFIG=osm_top_64
+spare-table``). The metal-only ECO stages of ``make eco`` have not been run
+on the derivative's layout.
+
+Open points of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beside the known limits below, which hold for both configurations:
+
+- Four runs of the locked testbench fail at 64 flows on checks built for 32
+  flows, and stand in the list of open items (release notes, Release 3.0).
+  The release run of ``osm_top_64`` cannot pass while they stand.
+- One met3 wire of ``u_pacer.count_next[56][12]`` runs 0.520 um from the
+  clock trunk net ``clk_trunk_band_east`` over 27 um, under the clock rule's
+  0.600 um and above the kit's minimum of 0.300 um.
+- At ss 11 ``core_clk`` tree pins exceed the clock-path limit of 0.22 ns
+  by at most 0.008 ns on sign-off's extraction.
+- Power and IR drop are not measured, so the IR drop share between the
+  block and the chip is open.
+- The worst SRAM read keeps +0.484 ns of setup at ss (link table L0, port 1)
+  against +1.11 ns in ``osm_top``, on the typical view with its derates
+  (``make CONFIG=osm_top_64 sram-paths``). The access budget tables above are
+  ``osm_top``'s.
 
 Known limits
 ------------
