@@ -17,8 +17,10 @@ timing in every mode and corner, DRC and LVS among them, and ended in
 SIGNOFF FAIL: the bench was open on four runs that miss on the locked
 testbench at 64 flows, and gate-level simulation, coverage, mutants, power,
 IR drop and the goals failed with them (run record Release 3.0 sign-off of
-osm_top_64). Each of these now stands in ``tb/pending`` with its reason, so
-the release run of ``osm_top_64`` cannot pass.
+osm_top_64). Each of these now stands in ``tb/pending`` with its reason, and
+a run of the groups that depend on the bench against that list gave OPEN on
+each of them. The release run of ``osm_top_64`` cannot pass while the rows
+stand.
 
 Reasons
 ~~~~~~~

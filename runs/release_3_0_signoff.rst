@@ -49,6 +49,14 @@ which misses on the locked pacer vectors alone (``tests/cases/pacer_case*.hex``
 hold 32 flows) while every other check of the run passes and it prints a
 payload of 100.000%. tb/pending now lists each of them with that reason.
 
+A second run took only the groups that depend on the bench against the new
+list (``--only lock,design,bench,coverage,mutants,gatesim,power,ir,goals -j 8
+--out build/osm_top_64/signoff/listed``). Bench, coverage, mutants, gatesim,
+power and IR came out OPEN, and the payload and power goals open on their
+rows. The die area goal measured no figure there, since the partial run
+reads no layout, and passed in the whole run. A whole run against the list
+is still to be made; by these two runs it can end in SIGNOFF OPEN at best.
+
 Timing
 ------
 
