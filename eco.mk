@@ -8,7 +8,13 @@ ECO_BUILD ?= build/eco
 ECO_FLOW = $(ECO_BUILD)/flow
 ECO_WIDEN ?= met3 met4
 TECH_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-ECO_ENV = FLOW_BUILD=$(ECO_BASE) ECO_BUILD=$(ECO_BUILD) ECO_PLAN=$(ECO_PLAN) ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)"
+# The base database and, inside the flow, the name under which the result goes back (see the
+# clock rule repair in flow/Makefile); a plan may read the list of nets in RULE_OFFENDERS
+ECO_BASE_DB ?= 10_fill
+ECO_OUT ?=
+ECO_PLAN_INPUTS ?=
+ECO_ENV = FLOW_BUILD=$(ECO_BASE) ECO_BUILD=$(ECO_BUILD) ECO_PLAN=$(ECO_PLAN) ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" \
+    ECO_BASE_DB=$(ECO_BASE_DB) ECO_OUT=$(ECO_OUT) RULE_OFFENDERS=$(RULE_OFFENDERS)
 
 .PHONY: eco eco-netlist eco-held eco-route eco-splice eco-spacing eco-final eco-antenna eco-gds eco-clock-rule \
     eco-selftest
@@ -19,7 +25,7 @@ eco-%: LOGS = $(ECO_BUILD)/logs
 
 # Apply the plan on the routed database and strip the wiring of every net that it touches
 eco-netlist:
-	$(call stage,eco_netlist,flow/setup.tcl flow/eco_netlist.tcl $(ECO_PLAN) $(ECO_BASE)/10_fill.odb,$(ECO_BUILD)/11_eco_netlist.def $(ECO_BUILD)/eco_nets.txt,$(ECO_ENV) $(PNR_RUN) flow/eco_netlist.tcl)
+	$(call stage,eco_netlist,flow/setup.tcl flow/eco_netlist.tcl $(ECO_PLAN) $(ECO_PLAN_INPUTS) $(ECO_BASE)/$(ECO_BASE_DB).odb,$(ECO_BUILD)/11_eco_netlist.def $(ECO_BUILD)/eco_nets.txt,$(ECO_ENV) $(PNR_RUN) flow/eco_netlist.tcl)
 	@grep -E "^eco( plan)?: " $(ECO_BUILD)/logs/eco_netlist.log
 
 # Hold every other net as special wiring, drawn wider by its rule's extra spacing on $(ECO_WIDEN),
@@ -43,10 +49,10 @@ eco-spacing: eco-splice
 
 # The final database stands in a flow folder of its own, under the base's names, with the base's
 # views and lists, so that the hand-off views and every own check run on it unchanged
-ECO_FLOW_FILES = $(ECO_FLOW)/10_fill.def $(ECO_FLOW)/10_fill.odb $(ECO_FLOW)/10_fill.v
+ECO_FLOW_FILES = $(if $(ECO_OUT),$(ECO_OUT).odb $(ECO_OUT).def,$(ECO_FLOW)/10_fill.def $(ECO_FLOW)/10_fill.odb $(ECO_FLOW)/10_fill.v)
 
 eco-final: eco-spacing
-	$(call stage,eco_final,flow/eco_final.tcl $(ECO_BUILD)/12_eco.def $(ECO_BASE)/scan_chains.txt $(ECO_BASE)/pin_order.txt $(ECO_BASE)/spare_cells.txt $(ECO_BASE)/views/*,$(ECO_FLOW_FILES),$(ECO_ENV) ECO_FLOW=$(ECO_FLOW) $(PNR_RUN) flow/eco_final.tcl)
+	$(call stage,eco_final,flow/eco_final.tcl flow/supply_rules.tcl $(ECO_BUILD)/12_eco.def $(ECO_BASE)/scan_chains.txt $(ECO_BASE)/pin_order.txt $(ECO_BASE)/spare_cells.txt $(ECO_BASE)/views/*,$(ECO_FLOW_FILES),$(ECO_ENV) ECO_FLOW=$(ECO_FLOW) $(PNR_RUN) flow/eco_final.tcl)
 	@grep -E "^eco final: " $(ECO_BUILD)/logs/eco_final.log
 
 # Antenna pins of the ECO DEF, by the flow's own check; any pin stops here

@@ -267,6 +267,19 @@ clock-rule-selftest:
 	@grep -E "^core_clk_trunk_0 .*FAIL, .*nearest 0.400 um on met4 \(u_core.count_next, wire\)" $(OWN_BUILD)/clock_rule_close_wire.log || \
 	    { cat $(OWN_BUILD)/clock_rule_close_wire.log; echo "clock-rule: the run failed without the wire 0.4 um from the trunk"; exit 1; }
 	@echo "clock-rule: the branch net without the rule and the wire 0.4 um from the trunk were caught"
+	@echo "clock-rule: for the repair, the wire beside the trunk must be named and the branch net without the rule must fail"
+	@$(PYTHON_EXE) scripts/clock_rule_check.py tests/cases/clock_rule_close_wire.def --offenders $(OWN_BUILD)/clock_rule_offenders.txt \
+	    > $(OWN_BUILD)/clock_rule_offenders.log 2>&1 || \
+	    { cat $(OWN_BUILD)/clock_rule_offenders.log; echo "clock-rule: the wire that rerouting cures failed the repair's check"; exit 1; }
+	@grep -x -F "u_core.count_next" $(OWN_BUILD)/clock_rule_offenders.txt || \
+	    { cat $(OWN_BUILD)/clock_rule_offenders.log; echo "clock-rule: the wire beside the trunk was not named for the repair"; exit 1; }
+	@if $(PYTHON_EXE) scripts/clock_rule_check.py tests/cases/clock_rule_missing.def --offenders $(OWN_BUILD)/clock_rule_offenders_missing.txt \
+	        > $(OWN_BUILD)/clock_rule_offenders_missing.log 2>&1; then \
+	    cat $(OWN_BUILD)/clock_rule_offenders_missing.log; echo "clock-rule: the net without the rule passed the repair's check"; exit 1; \
+	fi
+	@grep -E "^clock rule: FAIL, rerouting cannot cure 1 nets: core_clk_branch" $(OWN_BUILD)/clock_rule_offenders_missing.log || \
+	    { cat $(OWN_BUILD)/clock_rule_offenders_missing.log; echo "clock-rule: the repair's check failed without naming the branch net"; exit 1; }
+	@echo "clock-rule: the repair's list named the wire and failed on the net without the rule"
 
 # Slew at every pin of the clock trees at ss, tt and ff in every mode, with the sign-off extraction
 # where it exists

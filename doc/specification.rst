@@ -2030,6 +2030,23 @@ that the router tapers at a pin are checked at the default spacing. A
 metal-only change routes with the rule in force and runs the same check on its
 DEF (integration notes, Metal-only changes).
 
+The router keeps the rule's spacing almost everywhere, but not always: on the
+first routed layout of ``osm_top_64`` one met3 wire of a signal net ran
+0.520 um from a band trunk over 27 um. A configuration may therefore set
+``RULE_REPAIR`` in its build settings (``osm_top_64`` does), and its flow then
+repairs the routed layout before fill. The same check, run on the antenna
+repair's DEF, lists the signal nets that come inside a rule's spacing, and
+fails on anything that rerouting cannot cure (a special net, a macro pin or
+another net under a rule inside the spacing, or a net without its rule). The
+metal-only change then routes those nets again, with every other net held
+and the nets under a rule drawn wider by the rule's extra spacing, together
+with the signal nets whose met2 to met4 wiring lies within 1 um of theirs, so
+that a via landing beside a clock net has room to reach its minimum area. It
+stops on any router violation on those nets, on any place of them under a
+rule's spacing, and on any routing or antenna fault of the whole layout, and
+fill takes the repaired database. With no such net, the routed database goes
+on unchanged.
+
 Clock transition
 ~~~~~~~~~~~~~~~~
 

@@ -44,7 +44,7 @@ endef
 
 .PHONY: views synth floorplan scan_swap global_place scan_stitch spares detail_place timing flow flow-ci equiv-ci \
     early-ci floorplan-check-ci clock_tree clock_repair global_route decap detail_route antenna_check antenna_eco \
-    fill antenna_final final_timing gds picture clock_picture layout spare-selftest decap-selftest flow-selftest
+    fill antenna_final final_timing gds picture clock_picture layout rule_offenders rule_repair spare-selftest decap-selftest flow-selftest
 
 MACRO_VIEW_FILES = $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(VIEWS)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef \
     $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(VIEWS)/sky130_sram_1kbyte_1rw1r_8x1024_8.lib
@@ -57,7 +57,7 @@ synth: views
 	@cat $(SYNTH_BUILD)/unit_cells.txt
 
 floorplan: synth
-	$(call stage,floorplan,$(SETUP) flow/floorplan.tcl $(FUNC_SDC) $(NETLIST) $(MACRO_VIEW_FILES),$(FLOW_BUILD)/1_floorplan.odb,$(PNR_RUN) flow/floorplan.tcl)
+	$(call stage,floorplan,$(SETUP) flow/floorplan.tcl flow/supply_rules.tcl $(FUNC_SDC) $(NETLIST) $(MACRO_VIEW_FILES),$(FLOW_BUILD)/1_floorplan.odb,$(PNR_RUN) flow/floorplan.tcl)
 
 scan_swap: floorplan
 	$(call stage,scan_swap,$(SETUP) flow/scan_swap.tcl $(FLOW_BUILD)/1_floorplan.odb,$(FLOW_BUILD)/2_scan_swap.odb,$(PNR_RUN) flow/scan_swap.tcl)
@@ -120,8 +120,32 @@ antenna_check: detail_route
 antenna_eco: antenna_check
 	$(call stage,antenna_eco,$(SETUP) flow/antenna_eco.tcl $(CLOCK_TCL) $(FUNC_SDC) $(FLOW_BUILD)/9_detail_route.odb $(FLOW_BUILD)/reports/antenna_pins.txt,$(FLOW_BUILD)/9_antenna_eco.def,$(PNR_RUN) flow/antenna_eco.tcl)
 
-fill: antenna_eco
-	$(call stage,fill,$(SETUP) flow/fill.tcl $(FLOW_BUILD)/9_antenna_eco.odb,$(FLOW_BUILD)/10_fill.def $(FLOW_BUILD)/10_fill.v,$(PNR_RUN) flow/fill.tcl)
+# Clock rule repair, in a configuration that sets RULE_REPAIR = yes. The clock rule check on the
+# routed layout names the signal nets that came inside a rule's spacing, and fails on any other
+# fault; the metal-only ECO of the make include eco.mk routes them again with every other net held
+# (specification, section Clock trees). Fill then takes the repaired database. With no such net the
+# routed database goes on unchanged.
+RULE_LEFS = $(filter %.lef,$(MACRO_VIEW_FILES))
+RULE_OFFENDERS = $(FLOW_BUILD)/rule_offenders.txt
+FILL_INPUT = $(if $(filter yes,$(RULE_REPAIR)),9_rule_repair,9_antenna_eco)
+
+rule_offenders: antenna_eco
+	$(call stage,rule_offenders,scripts/clock_rule_check.py $(FLOW_BUILD)/9_antenna_eco.def $(RULE_LEFS),$(RULE_OFFENDERS),python3 scripts/clock_rule_check.py $(FLOW_BUILD)/9_antenna_eco.def $(addprefix --lef ,$(RULE_LEFS)) --offenders $(RULE_OFFENDERS) --report $(FLOW_BUILD)/reports/rule_offenders.txt)
+	@tail -2 $(FLOW_BUILD)/reports/rule_offenders.txt
+
+rule_repair: rule_offenders
+	@if [ -s $(RULE_OFFENDERS) ]; then \
+	    $(MAKE) --no-print-directory -f Makefile eco-final CONFIG=$(CONFIG) ECO_BASE=$(FLOW_BUILD) \
+	        ECO_BUILD=$(FLOW_BUILD)/rule_repair ECO_BASE_DB=9_antenna_eco ECO_OUT=$(FLOW_BUILD)/9_rule_repair \
+	        ECO_PLAN=flow/rule_repair_plan.tcl ECO_PLAN_INPUTS=$(RULE_OFFENDERS) RULE_OFFENDERS=$(RULE_OFFENDERS); \
+	else \
+	    echo "rule_repair: no signal net inside a rule's spacing, the routed database goes on"; \
+	    cmp -s $(FLOW_BUILD)/9_antenna_eco.odb $(FLOW_BUILD)/9_rule_repair.odb || \
+	        cp $(FLOW_BUILD)/9_antenna_eco.odb $(FLOW_BUILD)/9_rule_repair.odb; \
+	fi
+
+fill: $(if $(filter yes,$(RULE_REPAIR)),rule_repair,antenna_eco)
+	$(call stage,fill,$(SETUP) flow/fill.tcl $(FLOW_BUILD)/$(FILL_INPUT).odb,$(FLOW_BUILD)/10_fill.def $(FLOW_BUILD)/10_fill.v,FILL_INPUT=$(FILL_INPUT) $(PNR_RUN) flow/fill.tcl)
 
 antenna_final: fill
 	$(call stage,antenna_final,$(ANTENNA_CHECK) $(FLOW_BUILD)/10_fill.def $(MACRO_VIEW_FILES),$(FLOW_BUILD)/reports/antenna_final.txt,python3 scripts/antenna_pins.py $(FLOW_BUILD)/10_fill.def $(VIEWS) $(FLOW_BUILD)/reports/antenna_final.txt --final)

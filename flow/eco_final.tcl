@@ -29,13 +29,22 @@ if {$violations > 0 || $antennas > 0} {
     error "eco final: $violations router violations and $antennas antenna violations"
 }
 
-# Write the final database under the base's names, beside copies of the base's views and lists
-file mkdir $eco_flow
-file delete -force $eco_flow/views
-file copy $views $eco_flow/views
-foreach name {scan_chains.txt pin_order.txt spare_cells.txt} {
-    file copy -force $base/$name $eco_flow/$name
+# Inside the flow, the database goes back under the name that the make include gives, for the
+# flow's later stages. A DEF carries no supply connection rules, so they are set again for them.
+if {[info exists ::env(ECO_OUT)] && $::env(ECO_OUT) ne ""} {
+    source flow/supply_rules.tcl
+    write_db $::env(ECO_OUT).odb
+    file copy -force $eco_build/12_eco.def $::env(ECO_OUT).def
+    puts "eco final: written to $::env(ECO_OUT).odb"
+} else {
+    # Write the final database under the base's names, beside copies of the base's views and lists
+    file mkdir $eco_flow
+    file delete -force $eco_flow/views
+    file copy $views $eco_flow/views
+    foreach name {scan_chains.txt pin_order.txt spare_cells.txt} {
+        file copy -force $base/$name $eco_flow/$name
+    }
+    file copy -force $eco_build/12_eco.def $eco_flow/10_fill.def
+    write_db $eco_flow/10_fill.odb
+    write_verilog $eco_flow/10_fill.v
 }
-file copy -force $eco_build/12_eco.def $eco_flow/10_fill.def
-write_db $eco_flow/10_fill.odb
-write_verilog $eco_flow/10_fill.v

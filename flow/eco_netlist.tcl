@@ -2,7 +2,9 @@
 
 source flow/setup.tcl
 set eco_build $::env(ECO_BUILD)
-read_db $build/10_fill.odb
+# The base: the final database, or another routed one that the make include names
+set base_db [expr {[info exists ::env(ECO_BASE_DB)] && $::env(ECO_BASE_DB) ne "" ? $::env(ECO_BASE_DB) : "10_fill"}]
+read_db $build/$base_db.odb
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 

@@ -1,7 +1,9 @@
 # Filler cells and the final database
 
 source flow/setup.tcl
-read_db $build/9_antenna_eco.odb
+# The routed database: the antenna repair's, or the clock rule repair's where the configuration has one
+set fill_input [expr {[info exists ::env(FILL_INPUT)] && $::env(FILL_INPUT) ne "" ? $::env(FILL_INPUT) : "9_antenna_eco"}]
+read_db $build/$fill_input.odb
 source $wire_values
 
 # Fill the remaining gaps with plain filler. The decap cells went in before detailed routing,

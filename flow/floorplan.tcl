@@ -244,13 +244,7 @@ puts $order_file [join $pin_order "\n"]
 close $order_file
 puts "pins: $ports placed on the south edge"
 
-# Supplies by pattern: cell rails and wells, and the SRAM rings
-add_global_connection -net VDD -pin_pattern {^VPWR$} -power
-add_global_connection -net VDD -pin_pattern {^VPB$}
-add_global_connection -net VDD -pin_pattern {^vccd1$}
-add_global_connection -net VSS -pin_pattern {^VGND$} -ground
-add_global_connection -net VSS -pin_pattern {^VNB$}
-add_global_connection -net VSS -pin_pattern {^vssd1$}
+source flow/supply_rules.tcl
 global_connect
 
 # Power grid: met1 rails, met4 and met5 straps over the core, each SRAM ring reached from met5

@@ -509,6 +509,9 @@ def main():
                         help="LEF of macros whose met3 and met4 pins count as other nets' shapes")
     parser.add_argument("--report", help="write the report to this file as well")
     parser.add_argument("--list", type=int, default=20, help="violations listed at most")
+    parser.add_argument("--offenders", help="write the signal nets that come inside a rule's spacing to this file, "
+                        "for the clock rule repair to route again; the run then fails only on what rerouting "
+                        "them cannot cure")
     args = parser.parse_args()
     output = []
 
@@ -757,7 +760,27 @@ def main():
     if args.report:
         with open(args.report, "w") as handle:
             handle.write("\n".join(output) + "\n")
-    return 1 if failed_nets else 0
+    if args.offenders is None:
+        return 1 if failed_nets else 0
+
+    # The repair reroutes plain signal wiring; a special net, a macro pin or another net under a
+    # rule inside the spacing, or a net without its rule or width, is left for the flow to fail on
+    offenders = set()
+    curable = set()
+    for net, entries in violations.items():
+        if all(other_kind in ("wire", "via") and other not in spacing for _, _, _, _, other, other_kind, _ in entries):
+            curable.add(net)
+            offenders.update(other for _, _, _, _, other, _, _ in entries)
+    left = sorted(net for net in problems if problems[net] and
+                  (net not in curable or len(problems[net]) > 1))
+    with open(args.offenders, "w") as handle:
+        handle.write("".join(f"{net}\n" for net in sorted(offenders)))
+    say(f"clock rule: {len(offenders)} signal nets inside a rule's spacing written to {args.offenders}"
+        + (f": {' '.join(sorted(offenders))}" if offenders else ""))
+    if left:
+        say(f"clock rule: FAIL, rerouting cannot cure {len(left)} nets: {' '.join(left)}")
+        return 1
+    return 0
 
 
 if __name__ == "__main__":
