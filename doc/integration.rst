@@ -973,7 +973,13 @@ layout that the flow builds at commit 6b58798 (run record Release 3.0 layout
 of osm_top_64) and name the run that made them: the whole sign-off of that
 layout (run record Release 3.0 sign-off of osm_top_64), the flow's final
 reports, the own checks of ``make CONFIG=osm_top_64 own-checks`` and ``make
-CONFIG=osm_top_64 handoff``, whose views pass their own check.
+CONFIG=osm_top_64 handoff``, whose views pass their own check. The clock
+rule repair of commit b417b35 changed that layout only in the wiring of 42
+signal nets. Its ``make signoff`` in a clean clone gave the same sign-off
+slack in every mode and corner, the same pins and outline, and the
+``core_clk`` tree at ss within 0.001 ns of the figures here (skew 0.369 ns,
+insertion 3.019 ns), and the views built from it pass their check (run
+record Release 3.0 from clean clones).
 ``osm_top_64`` is not signed off. Its sign-off passes every check of the
 layout, timing, decks and clocks, but four runs of the locked testbench miss
 at 64 flows on checks built for 32 flows, and the checks that need them
@@ -1243,8 +1249,9 @@ every chain at its full length in 3,738 cycles, with no SRAM clock edge and
 no chip select. The block holds 49 clusters of 637 spare cells, with 98 spare
 flip-flops (90 on ``core_clk``, 4 each on ``lclk`` and ``hclk``), each on its
 domain's tree, reset and chain (own spare table of ``make CONFIG=osm_top_64
-spare-table``). The metal-only ECO stages of ``make eco`` have not been run
-on the derivative's layout.
+spare-table``). The derivative's flow runs the metal-only ECO stages once,
+as its clock rule repair before fill (specification, section Clock routing
+rule); ``make eco`` with a plan of its own has not been run on its layout.
 
 Open points of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1254,9 +1261,6 @@ Beside the known limits below, which hold for both configurations:
 - Four runs of the locked testbench fail at 64 flows on checks built for 32
   flows, and stand in the list of open items (release notes, Release 3.0).
   The release run of ``osm_top_64`` cannot pass while they stand.
-- One met3 wire of ``u_pacer.count_next[56][12]`` runs 0.520 um from the
-  clock trunk net ``clk_trunk_band_east`` over 27 um, under the clock rule's
-  0.600 um and above the kit's minimum of 0.300 um.
 - At ss 11 ``core_clk`` tree pins exceed the clock-path limit of 0.22 ns
   by at most 0.008 ns on sign-off's extraction.
 - Power and IR drop are not measured, so the IR drop share between the

@@ -11,15 +11,16 @@ order, and every limit of ``osm_top`` but the cell ceiling and the die area
 (design review, section Review of the release 3.0 plan). ``osm_top`` stays as
 released: a rebuild with the release 3.0 scripts gave its release 2.0 DEF and
 final netlist with the same MD5 sums (run record Release 3.0 layout of
-osm_top_64), so its release 2.0 sign-off stands. ``osm_top_64`` is not
-signed off. The whole sign-off of its release 3.0 layout passed 23 checks,
-timing in every mode and corner, DRC and LVS among them, and ended in
-SIGNOFF FAIL: the bench was open on four runs that miss on the locked
-testbench at 64 flows, and gate-level simulation, coverage, mutants, power,
-IR drop and the goals failed with them (run record Release 3.0 sign-off of
-osm_top_64). Each of these now stands in ``tb/pending`` with its reason, and
-a run of the groups that depend on the bench against that list gave OPEN on
-each of them. The release run of ``osm_top_64`` cannot pass while the rows
+osm_top_64), and ``make signoff`` of ``osm_top`` in a clean clone ended in
+SIGNOFF PASS with the same sums, so its release 2.0 sign-off stands.
+``osm_top_64`` is not signed off. Its ``make signoff`` in a clean clone, on
+the release 3.0 layout with the clock rule repair, passed 24 checks, timing
+in every mode and corner, DRC and LVS among them, and ended in SIGNOFF OPEN:
+every open item is a row of ``tb/pending``, and all of them come from four
+runs that miss on the locked testbench at 64 flows, with gate-level
+simulation, coverage, mutants, power, IR drop and the payload and power goals
+open with them (run record Release 3.0 from clean clones). The release run of
+``osm_top_64``, in which nothing may be open, cannot pass while the rows
 stand.
 
 Reasons
@@ -83,15 +84,23 @@ What changed
 - The hand-off views are built per configuration, in its own build folder
   (``make CONFIG=osm_top_64 handoff``). Only ``osm_top``'s hand-off writes
   ``doc/lane_table.rst``.
+- A configuration may set ``RULE_REPAIR``, and its flow then repairs the
+  clock rule before fill: the own clock rule check lists the signal nets
+  inside a rule's spacing on the routed layout, and the metal-only ECO stages
+  route them again with their neighbours within 1 um, every other net held
+  (specification, section Clock routing rule). ``osm_top_64`` sets it; its
+  router had drawn one met3 wire 0.520 um from a trunk where the rule asks
+  0.600 um. The supply connection rules moved to ``flow/supply_rules.tcl``,
+  which the floorplan and the repaired database both read.
 
 The two configurations
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Cells per unit are from each configuration's synthesis. The other figures of
 ``osm_top`` are those of release 2.0. Those of ``osm_top_64`` are of the
-layout of commit 6b58798: the own checks of that layout, the flow's final
-reports and its whole sign-off (run record Release 3.0 sign-off of
-osm_top_64). Timing is sign-off's worst slack over every path, on its
+layout of commit b417b35, with the clock rule repair: its ``make signoff`` in
+a clean clone, with the whole sign-off and the own checks, and the flow's
+final reports (run record Release 3.0 from clean clones). Timing is sign-off's worst slack over every path, on its
 extraction, in ns.
 
 ============================================ ======================== ========================
@@ -111,18 +120,17 @@ Core, um                                     3,551.20 x 1,776.16      3,726.00 x
 Die area (goal), mm2                         6.382 (6.39)             7.021 (7.2)
 Utilization                                  45.36%                   44.96%
 func setup, ss / tt / ff                     +0.199 / +0.246 / +0.246 +0.203 / +0.249 / +0.247
-func hold, ss / tt / ff                      +0.258 / +0.170 / +0.098 +0.246 / +0.214 / +0.109
+func hold, ss / tt / ff                      +0.258 / +0.170 / +0.098 +0.246 / +0.215 / +0.109
 shift and capture setup, ss                  +2.283                   +2.400
-shift hold, ss / tt / ff                     +0.534 / +0.231 / +0.120 +0.492 / +0.214 / +0.109
-capture hold, ss / tt / ff                   +0.373 / +0.231 / +0.120 +0.492 / +0.214 / +0.109
+shift hold, ss / tt / ff                     +0.534 / +0.231 / +0.120 +0.492 / +0.215 / +0.109
+capture hold, ss / tt / ff                   +0.373 / +0.231 / +0.120 +0.492 / +0.215 / +0.109
 Worst SRAM read setup at ss                  +1.11                    +0.484
-``core_clk`` skew, insertion at ss           0.449, 2.897             0.368, 3.018
+``core_clk`` skew, insertion at ss           0.449, 2.897             0.369, 3.019
 ``core_clk`` skew, insertion at ff           0.177, 1.086             0.155, 1.127
 ``lclk`` skew, insertion at ss               0.355, 2.193             0.186, 2.254
 ``lclk`` skew, insertion at ff               0.146, 0.849             0.102, 0.879
 Tree cells                                   968                      1,518
-Clock nets above the leaves under their rule 474 of 474               740 of 740, one wire
-                                                                      at 0.520 um
+Clock nets above the leaves under their rule 474 of 474               740 of 740
 Worst clock-path transition, ss / tt / ff    0.208 / 0.128 / 0.095    0.228 / 0.136 / 0.102
 Lanes at ss                                  -0.186 to -0.091         -0.196 to -0.099
 Lanes at ff                                  -0.083 to -0.068         -0.086 to -0.069
@@ -157,17 +165,13 @@ them. The derivative adds these:
   power, IR drop and the payload goal, which need the workload run to pass,
   have no figure at 64 flows. ``tb/pending`` lists each of these.
 - ``pacer_spread`` reaches none of the buffer manager checker's three
-  same-flow bypass covers at 64 flows, and one met3 wire runs 0.520 um from a
-  trunk net where the clock rule asks 0.600 um. Both are listed misses of the
-  own checks.
+  same-flow bypass covers at 64 flows. It is a listed miss of the own
+  checks.
 - On sign-off's extraction 11 ``core_clk`` tree pins exceed the 0.22 ns
   clock-path limit at ss by at most 0.008 ns. tt and ff pass. It is a listed
   miss of the own checks.
 - The release run of ``osm_top_64``, in which nothing may be open, cannot
   pass while the rows of ``tb/pending`` stand.
-- ``make signoff`` of both configurations from a clean clone has not been
-  run at release 3.0, nor a sign-off of ``osm_top_64`` against the rows that
-  ``tb/pending`` now holds.
 
 Rebuilding releases 3.0, 2.0, 1.3, 1.2, 1.1 and 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

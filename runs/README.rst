@@ -290,6 +290,24 @@ in the records.
      - 0
      - 23 checks pass, bench open on 4 listed runs; coverage, mutants, power, IR and goals need the workload run (listed)
      - 6b58798
+   * - release_3_0_clean, ``osm_top``
+     - make signoff, clean clone
+     - +0.199 (sign-off)
+     - 0.00
+     - +0.098 (ff)
+     - 0
+     - 0
+     - 45.36% utilization, 69.97 mW, release 2.0 DEF and netlist
+     - b61595c, SIGNOFF PASS (lock in a run of its own)
+   * - release_3_0_clean, ``osm_top_64`` with the clock rule repair
+     - make signoff, clean clone
+     - +0.203 (sign-off)
+     - 0.00
+     - +0.109 (ff)
+     - 0
+     - 0
+     - 44.96% utilization; 42 nets rerouted by the repair, clock rule met; 11 tree pins over 0.22 ns (listed)
+     - b417b35, SIGNOFF OPEN, every open item on ``tb/pending``
 
 Records:
 
@@ -299,6 +317,9 @@ Records:
   paths and the whole sign-off of the release 2.0 layout.
 - ``release_2_0.rst``: release 2.0's ``make signoff`` from a clean clone, its
   release run, hand-off views and CI.
+- ``release_3_0_clean.rst``: ``make signoff`` of each configuration in a
+  clean clone, the derivative's clock rule repair, its release run, hand-off
+  views and CI.
 - ``release_3_0_signoff.rst``: the whole sign-off of the derivative's layout,
   its timing by mode and corner, its own checks, and what the locked
   testbench leaves open at 64 flows.
