@@ -171,7 +171,9 @@ them. The derivative adds these:
   clock-path limit at ss by at most 0.008 ns. tt and ff pass. It is a listed
   miss of the own checks.
 - The release run of ``osm_top_64``, in which nothing may be open, cannot
-  pass while the rows of ``tb/pending`` stand.
+  pass while the rows of ``tb/pending`` stand. At commit b417b35 it ended in
+  SIGNOFF FAIL on those items alone (run record Release 3.0 from clean
+  clones).
 
 Rebuilding releases 3.0, 2.0, 1.3, 1.2, 1.1 and 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -307,7 +307,7 @@ in the records.
      - 0
      - 0
      - 44.96% utilization; 42 nets rerouted by the repair, clock rule met; 11 tree pins over 0.22 ns (listed)
-     - b417b35, SIGNOFF OPEN, every open item on ``tb/pending``
+     - b417b35, SIGNOFF OPEN, every open item on ``tb/pending``; release run SIGNOFF FAIL on those items
 
 Records:
 

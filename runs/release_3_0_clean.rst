@@ -149,6 +149,30 @@ Own checks: 14 passed, 2 listed misses, 0 failed.
   bound; worst SRAM read +0.484 ns of setup at ss (``u_bufmgr.u_link_lo``,
   port 1).
 
+Release run of osm_top_64
+-------------------------
+
+``signoff run signoff/osm_top_64.toml --release -j 8 --out
+build/osm_top_64/signoff/release`` in the same clone at b417b35, after its
+``make signoff``, ran in 63 min 8 s with ``"release": true`` and nothing left
+unrun. In a release run nothing may be open, so the rows of ``tb/pending``
+no longer count::
+
+    FAIL  bench        13 of 17 items passed, 202 s
+    ERROR coverage     1 of 2 items passed, 192 s
+    ERROR mutants      0 of 1 items passed, 1092 s
+    ERROR power        0 of 1 items passed, 1173 s
+    ERROR ir           0 of 1 items passed, 1173 s
+    FAIL  gatesim      16 of 24 items passed, 3213 s
+    PASS  drc          3 of 3 items passed, 3575 s
+    ERROR goals        1 of 3 items passed, 0 s
+    SIGNOFF FAIL osm_top_64 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, power, ir, goals;
+      not applicable: frozen, rebuilt, levels
+
+The 24 checks that passed and the figures are those of ``make signoff``
+above. The release bars fail on exactly the items that ``tb/pending`` lists,
+so ``osm_top_64`` is not released as signed off.
+
 Hand-off
 --------
 
