@@ -149,6 +149,41 @@ Own checks: 14 passed, 2 listed misses, 0 failed.
   bound; worst SRAM read +0.484 ns of setup at ss (``u_bufmgr.u_link_lo``,
   port 1).
 
+Rate rules at their limit (RV-20, RV-21)
+----------------------------------------
+
+At 64 flows the smallest ``P`` equals ``NUM_FLOWS``, so 64 flows at minimum 1
+fill the line exactly. From the bench logs of the derivative's ``make
+signoff`` above (``build/osm_top_64/signoff/full/bench``), the runs that
+reach each case at 64 flows:
+
+======================== ============================================================ ===============
+Case                     Run and what its log shows                                   Run verdict
+======================== ============================================================ ===============
+A full line              ``workload``: all 64 flows provisioned at a count of 1,      listed miss
+                         P = 64, and periods whose counts add up to 64;               (pacer vectors)
+                         ``pacer_spread``: flow 0 and 63 flows at 1 in a period of
+                         64; ``line_stall``, ``overload`` and ``period_shrink``
+                         also run periods whose counts add up to 64
+A flow enabled on a      ``period_shrink``: flow 16 enabled with minimum 1 while the  pass
+full line                counts fill P = 64 (``case2_new_flow_starts``,
+                         ``case2_new_flow_every_period``)
+The minima and P rules   ``sweep_fabric``: ``PERIOD`` writes of 63, 0 and 4097 and    pass
+                         one below the enabled minima get ERROR (``period_rules``,
+                         ``period_below_minima``), and a ``LIMITS`` write that makes
+                         the minima exceed P gets ERROR (``limits_minima_sum``)
+A shorter P in service   ``period_shrink``: sixteen flows whose counts add up to 127  pass
+                         at P = 128, then P set to 64 and taken at a boundary
+                         (``case2_period_applied``); ``overload``: the period cut to
+                         64 under overload with no due container dropped
+                         (``period_shrink_applied``, ``dr2_due_dropped``)
+======================== ============================================================ ===============
+
+No run enables the 64th flow with minimum 1 while the other 63 fill the line
+with one of them at 2, the exact case of RV-20, and no ``CTRL`` write that
+enables a flow is refused for pushing the enabled minima past P. Both stay
+open items (README).
+
 Release run of osm_top_64
 -------------------------
 
