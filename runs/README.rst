@@ -298,7 +298,7 @@ in the records.
      - 0
      - 0
      - 45.36% utilization, 69.97 mW, release 2.0 DEF and netlist
-     - b61595c, SIGNOFF PASS (lock in a run of its own)
+     - b61595c (lock in a run of its own) and 95506c5, SIGNOFF PASS in both
    * - release_3_0_clean, ``osm_top_64`` with the clock rule repair
      - make signoff, clean clone
      - +0.203 (sign-off)

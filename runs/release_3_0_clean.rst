@@ -57,6 +57,28 @@ the project's folder, passed the lock's 3 items (SIGNOFF PARTIAL, as any
 
 The figures equal those of release 2.0 (run record Release 2.0).
 
+Once the derivative's runs had ended, ``osm_top`` was signed off again at
+commit 95506c5, which holds the clock rule repair and the reworded fill and
+floorplan scripts, in a clean clone inside the project's folder. Its flow was
+built first (``make -f flow/Makefile flow layout``, 6 min 39 s, the same DEF
+``a0d89f51...`` and netlist ``27f16f7b...``), and ``make signoff
+SIGNOFF_CONFIGS=osm_top`` then ended with exit 0 in 50 min 35 s::
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  bench        17 of 17 items passed, 356 s
+    PASS  coverage     3 of 3 items passed, 563 s
+    PASS  power        5 of 5 items passed, 1185 s
+    PASS  ir           2 of 2 items passed, 1481 s
+    PASS  gatesim      24 of 24 items passed, 2056 s
+    PASS  mutants      2 of 2 items passed, 2238 s
+    PASS  drc          3 of 3 items passed, 2493 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS osm_top: 31 passed; not applicable: frozen, rebuilt, levels
+
+with the same figures as above (``power_mw=69.974``, ``setup_slack_ns=0.19911``,
+``hold_slack_ns=0.097904``) and the own checks 16 of 16.
+
 osm_top_64
 ----------
 
