@@ -246,3 +246,6 @@ CI
 ``.ci/run`` in a clean clone at b417b35 with an empty home and
 ``SIGNOFF_JOBS=4``, beside the derivative's sign-off, passed its 24 steps in
 1,256 s (``osm_top`` 17 steps, ``osm_top_64`` 7 steps in 380 s).
+A second ``.ci/run`` in a clean clone at a1c0f38, whose commits after
+b417b35 change only the records and documents, passed the same 24 steps in
+934 s with the machine otherwise idle.
