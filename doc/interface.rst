@@ -145,11 +145,13 @@ Writing 1 to the flush bit of a disabled flow forgets every credit that the
 client holds for it, and discards the flow's cells that are in the pool. Cells
 of the flow that arrive later without a new credit are dropped as
 ``DROP_CREDIT``. No new credit is issued to the flow until its queued cells
-have been discarded, which takes about three core cycles a cell. A flush of an
-enabled flow is refused (section Registers), so that no word of the old queue
-can take a credit that is issued after the flush. To tear a flow down, you
-disable it with one write and flush it with another. Once the flush has been
-accepted, a further write may enable the flow again.
+have been discarded, which takes about three core cycles a cell. The discard
+is made between containers, so it also waits while the core is stalled, for
+example while the lanes hold a period-start container for ``fr_period``. A
+flush of an enabled flow is refused (section Registers), so that no word of the
+old queue can take a credit that is issued after the flush. To tear a flow
+down, you disable it with one write and flush it with another. Once the flush
+has been accepted, a further write may enable the flow again.
 
 Lanes and containers
 --------------------
@@ -162,13 +164,13 @@ If ``fr_slot`` is sampled high at rising edge k of ``lclk``, word j of the
 slot's container is launched by edge k + 3 + j. The latency of 3 cycles is
 within the specification's limit of 4. ``fr_slot`` must come at least 48
 cycles apart; a strobe that comes earlier is ignored and counted in
-``LINE_ERRORS``. A strobe held high for n cycles is n - 1 early strobes.
-``LINE_ERRORS`` counts each early strobe and underrun for any ``core_clk``
-period up to about 24 ns, as long as the events come at least two ``lclk``
-cycles apart or in a burst of at most three in consecutive cycles. A longer
-burst of n events in consecutive cycles is counted as (n + 3) / 2, rounded
-down, so at least one event in every two cycles is counted. ``fr_period`` is
-read only together with ``fr_slot``.
+``LINE_ERRORS``. A strobe held high for n cycles, with n at most 48, is n - 1
+early strobes. ``LINE_ERRORS`` counts each early strobe and underrun for any
+``core_clk`` period up to about 24 ns, as long as the events come at least two
+``lclk`` cycles apart or in a burst of at most three in consecutive cycles. A
+longer burst of n events in consecutive cycles is counted as (n + 3) / 2,
+rounded down, so at least one event in every two cycles is counted.
+``fr_period`` is read only together with ``fr_slot``.
 
 Header
 ~~~~~~
@@ -230,6 +232,11 @@ from a count of 0 has no container of its own to announce its first count, so
 an idle container of the period before carries it, with the announce bit set.
 The rate controller's rules are in the specification, section Rate control and pacing.
 
+``fr_period`` must not come sooner than P slots after the last one, P being
+``PERIOD_ACTIVE``, because a shorter framer period cuts every period and the
+counts stop. Lengthen the framer's period before you write a longer
+``PERIOD``, and shorten it only once ``PERIOD_ACTIVE`` shows the shorter one.
+
 Registers
 ---------
 
@@ -268,9 +275,11 @@ Offset  Name            Type Fields
 ======= =============== ==== ===================================================
 
 Counters (RC) are 32 bits, wrap around, reset to 0 with the core, and are
-cleared by any write. A write to ``PERIOD`` gets ERROR if the value is below
-64, above 4096, below ``NUM_FLOWS``, or below the sum of the minimum counts of
-the enabled flows. A new period takes effect at a period boundary once the
+cleared by any write. The core builds at most two containers ahead of the last
+one that the lanes have begun to send, so its counters can lead the lanes by
+that many. A write to ``PERIOD`` gets ERROR if the value is below 64, above
+4096, below ``NUM_FLOWS``, or below the sum of the minimum counts of the
+enabled flows. A new period takes effect at a period boundary once the
 counts fit it (see the specification, section Rate control and pacing).
 
 Per-flow registers
@@ -299,7 +308,9 @@ changes nothing:
   enabled flow, enabled minima adding up to more than the requested period.
 - ``SHAPE``: target above 768.
 
-Changes to ``LIMITS`` and ``SHAPE`` are used from the next rate controller
-pass. Two accesses never overlap on AHB-Lite, so no order between requests
-needs stating at the bus. Between a register write and the core's own use of
-the same field, the write takes effect at the next point of use.
+A write of ``LIMITS``, or of the target and shifts in ``SHAPE``, is used from
+the flow's next turn in a rate controller pass, which can be in the pass that
+is running. Two accesses never
+overlap on AHB-Lite, so no order between requests needs stating at the bus.
+Between a register write and the core's own use of the same field, the write
+takes effect at the next point of use.

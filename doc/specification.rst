@@ -1309,10 +1309,13 @@ without waiting for ``fr_period``. A slot with ``fr_period`` that finds the
 FIFO empty releases the hold in the same way once the lanes have sent a core
 container since the last line reset. Only before that first container, after
 power-up or ``lrst_n``, does a period-start container wait for ``fr_period``.
-After a core reset alone the core's first period-start container waits for
-``fr_period`` if it reaches the head before the next slot with ``fr_period``.
-If that slot finds the FIFO still empty, the container is sent as soon as it
-reaches the head, and the catch-up below cuts the core's first period.
+A core reset alone leaves the hold as it is. If the hold was released, the
+core's first period-start container is sent at the first slot at which it
+reaches the head, and the catch-up cuts the core's first period. Otherwise it
+waits for ``fr_period`` if it reaches the head before the next slot with
+``fr_period``. If that slot finds the FIFO still empty, the container is sent
+as soon as it reaches the head, and the catch-up below cuts the core's first
+period.
 
 Period catch-up
 ^^^^^^^^^^^^^^^
@@ -1375,7 +1378,7 @@ word is due                 the head for the next slot.
 ``error_toggle`` changes at most once in any two ``lclk`` cycles, so that
 each of its levels lasts at least 25.6 ns (see Counters). After a change the
 toggle holds for one cycle, and an event in that cycle waits for the next one.
-One event can wait. A strobe held high for several cycles gives an early
+One event can wait. A strobe held high for up to 48 cycles gives an early
 strobe in each cycle after the first, and an early strobe and an underrun can
 come in the same cycle. Such a burst is counted in full up to three events in
 consecutive cycles (a strobe up to four cycles wide), or two events in one
@@ -1383,12 +1386,12 @@ cycle followed by a quiet cycle. A longer burst loses events. Of n events in
 consecutive cycles, (n - 3) / 2 rounded up are lost, so ``LINE_ERRORS`` still
 counts at least one event in every two ``lclk`` cycles of the burst.
 
-The release 1.3 ECO brought this rule in. Before it, the toggle flipped once
-for each event, one a cycle, and a level of 12.8 ns fell between two
-``core_clk`` edges whenever ``core_clk`` ran slower than ``lclk``. The core
-side runs ahead of the line and the assembler writes a container without gaps
-once word 0 is written, so an underrun does not happen in normal operation,
-and the wide strobe is the case that matters at the specified clocks.
+A toggle that flipped once for each event, one a cycle, would leave levels of
+12.8 ns, which can fall between two ``core_clk`` edges whenever ``core_clk``
+runs slower than ``lclk``. The core side runs ahead of the line and the
+assembler writes a container without gaps once word 0 is written, so an
+underrun does not happen in normal operation, and the wide strobe is the case
+that matters at the specified clocks.
 
 Register access
 ---------------
@@ -1633,8 +1636,8 @@ meets for ``idle_toggle``. ``error_toggle`` changes at most once in two
 isolated event for any ``core_clk`` period up to about 24 ns, where one core
 period plus the synchronizer's aperture still fits in a level. Changes within
 three ``core_clk`` cycles after a core reset are not counted, so a toggle that
-is 1 when the core leaves reset is no event. A line reset that returns a
-toggle from 1 to 0 counts as one event.
+is 1 when the core leaves reset is no event. A line reset alone moves neither
+toggle.
 
 Floorplan
 ---------
