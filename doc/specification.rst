@@ -273,7 +273,9 @@ Flush of the flow                                   set to 0     minus held
 A credit moves from the held count into the cell when the cell's first word is
 checked, so the claim count does not change when a cell is accepted. A cell
 that is dropped for framing gives its credit back, and the client may use it
-again. Releases are registered before they are applied, so a claim ends two
+again. A first word of the same flow that is checked in the cycle in which the
+credit comes back can take it, unless a flush of the flow is in progress
+(section Flush). Releases are registered before they are applied, so a claim ends two
 cycles after the release handshake. This only delays a credit.
 
 Credit issue
@@ -1544,6 +1546,15 @@ it is busy, although the access is not finished. It finishes the work in hand,
 including a descriptor access that it has started, and drops ``bus_ack`` only
 when the work is done and ``bus_req`` is low. An abandoned write may
 therefore take effect or not, and it is never repeated.
+
+The register engine can still copy a request in the first core cycles after
+the slave's reset, before its synchronizers show the reset. The slave's
+request fields (``bus_write``, ``bus_addr`` and ``bus_wdata``) therefore have
+no reset and are not loaded while the slave is in reset, so that such a
+request is copied exactly as the slave raised it. The slave's ``core_ready``
+synchronizer has no reset either, because ``core_ready`` is a level that the
+core drives. It keeps following the core through a fabric reset, and the
+first access after the reset reads the core's real state.
 
 The slave's acknowledge synchronizer resets to 1, so after the reset the
 slave raises no request until it has seen ``bus_ack`` low. For this the

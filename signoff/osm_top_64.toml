@@ -47,7 +47,7 @@ reason = "the SRAM views limit the address and mask slew to 0.04 ns, the edge of
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_ahb.bus_req", "u_regs.bus_ack", "u_regs.core_ready", "u_lane.idle_toggle", "u_lane.error_toggle", "u_lane.late_toggle"]
-reason = "Gray FIFO pointers, the four-phase request and acknowledge levels, the core-ready status and the lane event and late-start toggles, each through osm_sync"
+reason = "Gray FIFO pointers, the four-phase request and acknowledge levels, the core-ready status (a synchronizer without reset, which keeps following the core through a fabric reset) and the lane event and late-start toggles, each through osm_sync"
 
 [[crossing]]
 scheme = "reset"
@@ -86,7 +86,7 @@ reason = "test_mode bypasses every reset synchronizer, so each reset reaches its
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.addr_q", "u_ahb.write_q", "u_ahb.bus_wdata"]
-reason = "request address, direction and data are held while the request level crosses"
+reason = "request address, direction and data are held while the request level crosses, and have no reset, so a fabric reset that abandons a request leaves them as the register engine may still sample them"
 
 [[crossing]]
 scheme = "qualified"
