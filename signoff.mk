@@ -20,7 +20,7 @@ OWN_CHECKS = lane-table clock-tree utilization netlist-reset scan-shift npc-pair
     gating-checks clock-rule clock-slew duty-cycle toggle-checks toggle-netlist
 
 .PHONY: own-checks own-checks-selftest signoff signoff-config lane-table-doc spare-table-doc sram-paths sram-budget-doc sram-derates-report \
-    gating-checks-survivors toggle-case $(OWN_CHECKS) \
+    gating-checks-survivors toggle-case clock-rule-repair-selftest $(OWN_CHECKS) \
     $(addsuffix -selftest,$(OWN_CHECKS))
 
 # Run each target of $(1) in turn and judge it against the listed misses in $(2), rows of
@@ -267,6 +267,11 @@ clock-rule-selftest:
 	@grep -E "^core_clk_trunk_0 .*FAIL, .*nearest 0.400 um on met4 \(u_core.count_next, wire\)" $(OWN_BUILD)/clock_rule_close_wire.log || \
 	    { cat $(OWN_BUILD)/clock_rule_close_wire.log; echo "clock-rule: the run failed without the wire 0.4 um from the trunk"; exit 1; }
 	@echo "clock-rule: the branch net without the rule and the wire 0.4 um from the trunk were caught"
+
+# The clock rule repair's list of nets to route again (flow/Makefile, rule_repair), outside CI while no
+# configuration's layout needs the repair
+clock-rule-repair-selftest:
+	@mkdir -p $(OWN_BUILD)
 	@echo "clock-rule: for the repair, the wire beside the trunk must be named and the branch net without the rule must fail"
 	@$(PYTHON_EXE) scripts/clock_rule_check.py tests/cases/clock_rule_close_wire.def --offenders $(OWN_BUILD)/clock_rule_offenders.txt \
 	    > $(OWN_BUILD)/clock_rule_offenders.log 2>&1 || \

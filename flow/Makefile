@@ -85,7 +85,7 @@ timing: detail_place
 flow: timing
 
 # Clock trees, routing, fill and GDS
-CLOCK_TCL = flow/clock_checks.tcl flow/clock_plan.tcl flow/clock_gates.tcl
+CLOCK_TCL = flow/clock_checks.tcl flow/clock_plan.tcl flow/clock_gates.tcl flow/port_buffers.tcl
 TIMED_TCL = $(CLOCK_TCL) flow/corners.tcl flow/slack_report.tcl constraints/osm_top.shift.sdc constraints/osm_top.capture.sdc
 GDS = $(FLOW_BUILD)/osm_top.gds
 LAYOUT_BUILD ?= $(CONFIG_BUILD)/layout

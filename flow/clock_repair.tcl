@@ -3,6 +3,7 @@
 source flow/setup.tcl
 source flow/corners.tcl
 source flow/clock_checks.tcl
+source flow/port_buffers.tcl
 source flow/slack_report.tcl
 set_mode func
 use_corners {slow fast}
@@ -27,6 +28,7 @@ repair_timing -setup -setup_margin 0.1
 add_shift_scenes {slow fast}
 add_capture_scenes {slow fast}
 repair_timing -hold -hold_margin 0.1
+buffer_bare_inputs "clock repair"
 
 hold_clock_trees 0
 detailed_placement

@@ -5,6 +5,7 @@ read_db $build/5_detail_place.odb
 source $wire_values
 read_flow_constraints
 source flow/clock_checks.tcl
+source flow/port_buffers.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,24 +29,9 @@ proc centroid {insts} {
     list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
 
-# Buffer the inputs that placement left bare. buffer_ports skips inputs under case analysis, and the
-# functional constraints hold the scan inputs at 0, so a chain's first flop met its port directly.
-set clock_sources [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
-foreach port [all_inputs] {
-    set name [get_full_name $port]
-    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
-    if {$name in $clock_sources || [llength $loads] == 0} {
-        continue
-    }
-    set bare [lmap pin $loads {expr {[regexp {__(clk)?buf_[0-9]+$} [get_property [get_cells -of_objects $pin] ref_name]] ? [continue] : $pin}}]
-    if {[llength $bare] == 0} {
-        continue
-    }
-    lassign [pin_location $name] x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets -of_objects $port] -location [list $x [expr {$y + 8.0}]] \
-        -buffer_name input_buffer -net_name input_buffered
-    puts "clock tree: input $name buffered"
-}
+# Buffer the inputs that placement left bare. The functional constraints hold the scan inputs at 0,
+# so a chain's first flop met its port directly.
+buffer_bare_inputs "clock tree"
 
 # Move the framer capture flops beside the framer pins, at the east end next to lclk, so that their
 # input paths and their clock branch stay short

@@ -3,6 +3,7 @@
 source flow/setup.tcl
 source flow/corners.tcl
 source flow/clock_checks.tcl
+source flow/port_buffers.tcl
 source flow/slack_report.tcl
 set_mode func
 use_corners {slow fast}
@@ -61,6 +62,7 @@ add_shift_scenes {slow fast}
 # synchronizers' own flops straight from their ports and release against the tree
 add_capture_scenes {slow fast}
 repair_timing -hold -hold_margin 0.1
+buffer_bare_inputs "global route"
 hold_clock_trees 0
 detailed_placement
 global_route -end_incremental

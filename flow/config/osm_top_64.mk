@@ -8,7 +8,3 @@ export OSM_BENCH_LISTED := workload:pacer_reference_vectors workload:pacer_vecto
     pacer_spread:pacer_reference_vectors pacer_spread:bufmgr_case1_2_single_cell_queue \
     pacer_spread:late_start_first_announce pacer_spread:late_start_count_change \
     credits:credit_case2_new_credit_after_flush line_stall:underrun_at_period_slot
-
-# One met3 wire of a signal net came inside the clock rule's spacing on the routed layout: route the
-# nets that do so again, with every other net held, before fill (flow/Makefile, rule_repair)
-RULE_REPAIR := yes
