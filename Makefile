@@ -18,12 +18,13 @@ include eco.mk
 # the checks that run at every landing
 CI_STEPS := lock sram-derates sram-derates-selftest model-check bench-signoff toggle-checks toggle-checks-selftest \
     bufmgr-checks gating-checks \
-    gating-checks-selftest clock-rule-selftest handoff-selftest flow-ci spare-selftest equiv-ci early-ci floorplan-check-ci
+    gating-checks-selftest ahb-hold-checks ahb-hold-checks-selftest clock-rule-selftest handoff-selftest flow-ci spare-selftest \
+    equiv-ci early-ci floorplan-check-ci
 
 # The 64-flow derivative's checks run beside them in its own build folder. Its bench runs without
 # coverage and mutants, which osm_top's run judges for the shared RTL and testbench.
 CI_DERIVATIVE := osm_top_64
-CI_DERIVATIVE_STEPS := design-signoff bench-plain-signoff synth flow-ci early-ci floorplan-check-ci equiv-ci
+CI_DERIVATIVE_STEPS := design-signoff bench-plain-signoff ahb-hold-checks synth flow-ci early-ci floorplan-check-ci equiv-ci
 
 # Clear the flow's exported folders and defines, which this make set for osm_top, so that each
 # group's make derives them from its own configuration

@@ -17,7 +17,7 @@ SCAN_CHAINS = $(FLOW_BUILD)/scan_chains.txt
 PYTHON_EXE ?= python3
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OWN_CHECKS = lane-table clock-tree utilization netlist-reset scan-shift npc-pairs bufmgr-checks sram-derates spare-table \
-    gating-checks clock-rule clock-slew duty-cycle toggle-checks toggle-netlist
+    gating-checks clock-rule clock-slew duty-cycle toggle-checks toggle-netlist ahb-hold-checks
 
 .PHONY: own-checks own-checks-selftest signoff signoff-config lane-table-doc spare-table-doc sram-paths sram-budget-doc sram-derates-report \
     gating-checks-survivors toggle-case clock-rule-repair-selftest $(OWN_CHECKS) \
@@ -595,3 +595,31 @@ sram-paths:
 	    else tail -5 $(OWN_BUILD)/sram_paths_$$corner.log; status=1; fi; \
 	done; \
 	exit $$status
+
+# Request fields of the AHB slave through a fabric reset: a checker bound into the slave and the
+# register engine compares every copy of a request with the request raised, beside a bench that
+# resets the fabric in each hclk cycle of a CTRL write
+AHB_HOLD_CASE = tests/cases/ahb_fields_reset_restored.patch
+AHB_HOLD_CASE_BUILD = $(OWN_BUILD)/ahb_hold_case
+
+ahb-hold-checks:
+	@RTL_SIM="$(RTL_SIM)" scripts/ahb_hold_checks.sh $(OWN_BUILD)/ahb_hold $(OWN_RTL)
+
+ahb-hold-checks-selftest:
+	@echo "ahb-hold-checks: applying $(AHB_HOLD_CASE) to a copy of rtl/ in $(AHB_HOLD_CASE_BUILD)/rtl"
+	@rm -rf $(AHB_HOLD_CASE_BUILD)/rtl
+	@mkdir -p $(AHB_HOLD_CASE_BUILD)
+	@cp -r rtl $(AHB_HOLD_CASE_BUILD)/rtl
+	@patch -p1 -d $(AHB_HOLD_CASE_BUILD) --forward --fuzz=0 --no-backup-if-mismatch --quiet < $(AHB_HOLD_CASE)
+	@if cmp -s rtl/osm_ahb_slave.sv $(AHB_HOLD_CASE_BUILD)/rtl/osm_ahb_slave.sv; then \
+	    echo "ahb-hold-checks: the case changed nothing in the RTL"; exit 1; \
+	fi
+	@echo "ahb-hold-checks: the slave that clears its request fields in a fabric reset must fail"
+	@if RTL_SIM="$(RTL_SIM)" scripts/ahb_hold_checks.sh $(AHB_HOLD_CASE_BUILD)/run $(AHB_HOLD_CASE_BUILD)/rtl \
+	        > $(AHB_HOLD_CASE_BUILD)/ahb_hold.log 2>&1; then \
+	    cat $(AHB_HOLD_CASE_BUILD)/ahb_hold.log; echo "ahb-hold-checks: the cleared request fields were not caught"; exit 1; \
+	fi
+	@grep -m 3 "AHB HOLD MISMATCH" $(AHB_HOLD_CASE_BUILD)/ahb_hold.log && \
+	    grep -E "^ahb-hold-checks: failed items: .*mismatch" $(AHB_HOLD_CASE_BUILD)/ahb_hold.log || \
+	    { cat $(AHB_HOLD_CASE_BUILD)/ahb_hold.log; echo "ahb-hold-checks: the run failed without a copy that differs from its request"; exit 1; }
+	@echo "ahb-hold-checks: the cleared request fields were caught"

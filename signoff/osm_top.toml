@@ -118,3 +118,25 @@ max = 85.0
 name = "lane_tx_toggle_restored"
 patch = "tests/cases/lane_tx_toggle_restored.patch"
 fails = "bench"
+
+# The ingress credit bypass without the flush block, which let a cell through a flush after a
+# framing drop, must fail the sweep of flush starts in the sweep_fabric run
+[[fault]]
+name = "ingress_flush_bypass_restored"
+patch = "tests/cases/ingress_flush_bypass_restored.patch"
+fails = "bench:run/test=sweep_fabric,seed=5,verilator+rand+reset+2"
+
+# The core-ready synchronizer cleared by the fabric reset must fail the first-cycle STATUS accesses
+# of the sweep_fabric run
+[[fault]]
+name = "ahb_ready_sync_reset_restored"
+patch = "tests/cases/ahb_ready_sync_reset_restored.patch"
+fails = "bench:run/test=sweep_fabric,seed=5,verilator+rand+reset+2"
+
+# Request fields cleared by the fabric reset show only inside the design in a zero-delay run, so
+# the own request hold check judges them
+[[fault]]
+name = "ahb_fields_reset_restored"
+patch = "tests/cases/ahb_fields_reset_restored.patch"
+command = "make ahb-hold-checks OWN_BUILD=fault_build/ahb_hold"
+says = "AHB HOLD MISMATCH"
