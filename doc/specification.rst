@@ -1666,8 +1666,8 @@ Outline of ``osm_top``
 
 In the trial placement at 32 flows (run record Trial placement) the placed
 logic takes 0.423 mm2, so a core of 6.307 mm2 (3,551 by 1,776 um, in a die of
-3,571 by 1,787 um) gives 44.7%, against the target of 45%. The release 2.0
-layout holds 45.36% in it.
+3,571 by 1,787 um) gives 44.7%, against the target of 45%. The layout of
+commit 47b3d0e holds 45.23% in it (own utilization check).
 
 Outline of ``osm_top_64``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1807,10 +1807,10 @@ current. In those rows a gap under 24 sites stays free, and a longer gap keeps
 8 sites free at each end, next to the logic. The other rows and the ends of
 every gap keep room for post-route repair buffers and antenna diodes. The spare
 cells are placed before global routing, so they hold their sites before any
-decap goes in. In the release 2.0 layout of ``osm_top``, 44,321 decap cells
-(2.09 nF) fill 29.8% of the band's free sites. The macro rows, the channel and
-the north corridor hold no decap, because no logic stands there. The flow stops
-if the decap falls under 1.76 nF.
+decap goes in. In the layout of ``osm_top`` of commit 47b3d0e, 44,671 decap
+cells (2.11 nF) fill 29.9% of the band's free sites. The macro rows, the
+channel and the north corridor hold no decap, because no logic stands there.
+The flow stops if the decap falls under 1.76 nF.
 
 Clock trees
 -----------
@@ -1962,10 +1962,13 @@ Spine segment                       700 um       600 um         The channel spin
 Small gates on one gates pair       16           24             Fewer pairs on the west side's gate feed
 =================================== ============ ============== ==============================================
 
-With these values the 64-flow tree reads at most 0.222 ns at ss on the flow's
-extraction, with an insertion of 3.018 ns and 0.368 ns of skew over every
-``core_clk`` sink (run record Release 3.0 layout, which also gives the
-figures on sign-off's extraction).
+With these values the 64-flow tree of the layout of commit 6b58798 read at
+most 0.222 ns at ss on the flow's extraction, with an insertion of 3.018 ns
+and 0.368 ns of skew over every ``core_clk`` sink (run record Release 3.0
+layout). On the layout of commit 47b3d0e the own clock-tree check reads an
+insertion of 3.154 ns and 0.415 ns of skew at ss, and 52 tree pins exceed
+0.22 ns at ss on sign-off's extraction, a listed miss (run record Release
+3.1).
 
 ``lclk`` and ``hclk``
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1981,27 +1984,28 @@ pin that drives taps for its leaves and its two gates.
 Tree figures
 ~~~~~~~~~~~~
 
-On the release layout of ``osm_top`` (commit f61af43), the own clock-tree check
+On the layout of ``osm_top`` of commit 47b3d0e, the own clock-tree check
 measures the trees on extracted wires with derates, over every sink:
 
 ========= ====== ========= ============ ============ ============ =====================
 Clock     Sinks  Corner    Earliest, ns Latest, ns   Skew, ns     Target (skew, insertion)
 ========= ====== ========= ============ ============ ============ =====================
-core_clk  7,419  ss        2.449        2.897        0.449        0.6, 3.2
-core_clk  7,419  ff        0.909        1.086        0.177        0.6, 3.2
-lclk      160    ss        1.838        2.193        0.355        0.5, 2.7
-lclk      160    ff        0.703        0.849        0.146        0.5, 2.7
+core_clk  7,425  ss        2.477        2.795        0.318        0.6, 3.2
+core_clk  7,425  ff        0.906        1.045        0.139        0.6, 3.2
+lclk      160    ss        1.738        2.199        0.461        0.5, 2.7
+lclk      160    ff        0.641        0.855        0.214        0.5, 2.7
 ========= ====== ========= ============ ============ ============ =====================
 
-The ``core_clk`` sinks are 7,401 registers, 58 of them spare flip-flops, and
+The ``core_clk`` sinks are 7,407 registers, 64 of them spare flip-flops, and
 the 18 SRAM clock pins, and ``lclk`` has 160 registers, 4 of them spares.
-The four ``tx_fclk`` ports arrive within 0.051 ns of one another at ss and
-0.019 ns at ff. The trees hold 968 cells, all of them clock cells: 637
-``clkbuf_16``, 37 pairs of ``clkinv_4`` and ``clkinv_16``, 87 clock gates, 111
+The four ``tx_fclk`` ports arrive within 0.019 ns of one another at ss and
+0.006 ns at ff. The trees hold 990 cells, all of them clock cells: 662
+``clkbuf_16``, 37 pairs of ``clkinv_4`` and ``clkinv_16``, 87 clock gates, 75
 clock delay cells (the lanes' eight forwarding and drive cells among them),
-50 ``clkbuf_2`` pads, 5 ``clkbuf_8`` lane and framer leaves and the 4
-``clkbuf_4`` port buffers of ``tx_fclk``. The planned stages arrive at ss as
-follows (flow's extraction with maximum RC, rising edge, derated):
+83 ``clkbuf_2`` pads, 5 ``clkbuf_8`` lane and framer leaves and the 4
+``clkbuf_4`` port buffers of ``tx_fclk``. On the layout of commit f61af43 the
+planned stages arrived at ss as follows (flow's extraction with maximum RC,
+rising edge, derated):
 
 ==================== ===== =============== ==================
 Stage                Cells Output, ns      Largest transition
@@ -2047,9 +2051,11 @@ DEF (integration notes, Metal-only changes).
 The router keeps the rule's spacing almost everywhere, but not always: on the
 first routed layout of ``osm_top_64`` one met3 wire of a signal net ran
 0.520 um from a band trunk over 27 um. A configuration may therefore set
-``RULE_REPAIR`` in its build settings (``osm_top_64`` does), and its flow then
-repairs the routed layout before fill. The same check, run on the antenna
-repair's DEF, lists the signal nets that come inside a rule's spacing, and
+``RULE_REPAIR`` in its build settings, and its flow then repairs the routed
+layout before fill. Neither configuration sets it, and on both layouts of
+commit 47b3d0e the own clock rule check finds no other wire inside a rule's
+spacing. The same check, run on the antenna repair's DEF, lists the signal
+nets that come inside a rule's spacing, and
 fails on anything that rerouting cannot cure (a special net, a macro pin or
 another net under a rule inside the spacing, or a net without its rule). The
 metal-only change then routes those nets again, with every other net held
@@ -2074,9 +2080,12 @@ cells and sink clock pins) at ss, tt and ff in every mode, with sign-off's
 parasitics where they are newer than the layout, and fails where one is over
 the mode's limit.
 
-On the release layout of ``osm_top``, with sign-off's parasitics, the largest
-clock-path transition is 0.208 ns at ss (the west band's centre pair input),
-0.128 ns at tt and 0.095 ns at ff, in every mode.
+On the layout of ``osm_top`` of commit 47b3d0e, with sign-off's parasitics,
+the largest clock-path transition is 0.228 ns at ss (the input of
+``clk_spine_channel_east_1_0``, a pair of the channel spine), 0.140 ns at tt
+and 0.103 ns at ff, in every mode. At ss 9 of the 9,260 ``core_clk`` tree
+pins exceed the limit, so the limit is not met there. It is a listed miss of
+the own checks.
 
 Duty cycle
 ~~~~~~~~~~
@@ -2104,20 +2113,20 @@ high phase at the clock port, at every SRAM clock pin, every register on a
 falling edge and every ``tx_fclk`` port at ss and ff, and fails beyond
 0.25 ns.
 
-On the release layout of ``osm_top`` the distortion is, in ns (negative where
-the high phase at the pin is shorter than at the port):
+On the layout of ``osm_top`` of commit 47b3d0e the distortion is, in ns
+(negative where the high phase at the pin is shorter than at the port):
 
 ============================ ======== ======== ======== ========
 Pins                         Worst ss Best ss  Worst ff Best ff
 ============================ ======== ======== ======== ========
-SRAM clock pins (18)         -0.146   -0.029   -0.031   +0.006
-``tx_fclk`` ports (4)        -0.101   -0.092   -0.030   -0.026
+SRAM clock pins (18)         -0.146   -0.022   -0.045   +0.008
+``tx_fclk`` ports (4)        -0.093   -0.088   -0.026   -0.024
 Registers on a falling edge  none     none     none     none
 ============================ ======== ======== ======== ========
 
 A falling edge that comes early helps the SRAM reads, which then have more
 than half a cycle. With the 0.6 ns allowance between opposite edges the worst
-read at ss keeps +1.11 ns of setup slack (integration notes, SRAM access
+read at ss keeps +0.94 ns of setup slack (integration notes, SRAM access
 budget).
 
 Power
@@ -2300,8 +2309,9 @@ was to decide the goal. Sign-off measures power from the workload run on the
 final netlist, and at 64 flows that run misses on the locked testbench's
 32-flow pacer vectors, so the sign-off of the release 3.0 layout has no power
 figure and the goal stays open (run record Release 3.0 sign-off of
-osm_top_64). The layout has 1,518 tree cells against the 968 of ``osm_top``,
-about the 1.51 times its sinks that the estimate assumed.
+osm_top_64). The layout of commit 47b3d0e has 1,594 tree cells against the
+990 of ``osm_top``, 1.61 times as many, where the estimate assumed the 1.51
+times of its sinks.
 
 Scan
 ----
@@ -2323,22 +2333,22 @@ flop reaches its ``scan_out`` through an AND gate with ``scan_en``, so the
 scan outputs stay at 0 in functional mode even where a chain ends on a flop
 without reset.
 
-The flow stitched these chains in the layout of ``osm_top`` of commit f61af43:
+The flow stitched these chains in the layout of ``osm_top`` of commit 47b3d0e:
 
 ===== ========== =========== =============
 Chain Clock      Flip-flops  Of them spare
 ===== ========== =========== =============
-0     core_clk   1,233       14
-1     core_clk   1,234       6
-2     core_clk   1,233       12
-3     core_clk   1,234       6
-4     core_clk   1,233       10
-5     core_clk   1,234       10
+0     core_clk   1,234       12
+1     core_clk   1,235       9
+2     core_clk   1,234       13
+3     core_clk   1,235       8
+4     core_clk   1,234       11
+5     core_clk   1,235       11
 6     lclk       160         4
 7     hclk       93          4
 ===== ========== =========== =============
 
-The 7,654 flip-flops are the 7,588 functional registers and the 66 spare
+The 7,660 flip-flops are the 7,588 functional registers and the 72 spare
 flip-flops. In the trial placement of ``osm_top_64`` the same stitching put
 its 11,415 flip-flops, 98 of them spares, into chains of 1,860 or 1,861 on
 ``core_clk`` and of 160 and 93 on ``lclk`` and ``hclk`` (floorplan and scan
@@ -2367,10 +2377,10 @@ Register clock gates (69) pass every edge                     follow their enabl
 ========================= =================================== ===========================
 
 The tester pulses exactly one clock domain in each capture cycle. At ss the
-clock reaches the ``hclk`` flip-flops 0.89 to 1.10 ns after the edge at its
-pin, the ``lclk`` flip-flops 1.84 to 2.19 ns and the ``core_clk`` flip-flops
-2.54 to 2.89 ns after it (flow's final clock report of the ``osm_top`` layout
-of commit f61af43). A value launched on ``lclk`` or ``hclk`` would therefore
+clock reaches the ``hclk`` flip-flops 0.90 to 1.10 ns after the edge at its
+pin, the ``lclk`` flip-flops 1.74 to 2.20 ns and the ``core_clk`` flip-flops
+2.48 to 2.80 ns after it (flow's final clock report of the ``osm_top`` layout
+of commit 47b3d0e). A value launched on ``lclk`` or ``hclk`` would therefore
 reach the first stage of a ``core_clk`` synchronizer inside its hold window if
 both domains captured on one edge. For this reason the crossings are bounded in
 ``capture`` as in ``shift`` (``set_max_delay -ignore_clock_latency 12.0`` and
@@ -2443,30 +2453,31 @@ and every spare flip-flop with its clock, reset net, synchronizer and chain.
 ======== ============================= ======= ===== ====================================
 Kind     Cell                          Cluster Total Typical use
 ======== ============================= ======= ===== ====================================
-inv      ``sky130_fd_sc_hd__inv_2``    2       66    Invert a condition or an enable
-nand2    ``sky130_fd_sc_hd__nand2_2``  2       66    Add a term to a decode
-nor2     ``sky130_fd_sc_hd__nor2_2``   1       33    Mask a signal, block a strobe
-a21oi    ``sky130_fd_sc_hd__a21oi_2``  1       33    Qualify a set or clear term
-o21ai    ``sky130_fd_sc_hd__o21ai_2``  1       33    Qualify an enable
-mux2     ``sky130_fd_sc_hd__mux2_2``   1       33    Select a value, hold a register
-buf      ``sky130_fd_sc_hd__buf_4``    1       33    Drive a long leg, fix a hold path
-sdfrtp   ``sky130_fd_sc_hd__sdfrtp_2`` 2       66    Add a pipeline stage or a state bit
-tie      ``sky130_fd_sc_hd__conb_1``   2       66    Hold the cluster's inputs low
+inv      ``sky130_fd_sc_hd__inv_2``    2       72    Invert a condition or an enable
+nand2    ``sky130_fd_sc_hd__nand2_2``  2       72    Add a term to a decode
+nor2     ``sky130_fd_sc_hd__nor2_2``   1       36    Mask a signal, block a strobe
+a21oi    ``sky130_fd_sc_hd__a21oi_2``  1       36    Qualify a set or clear term
+o21ai    ``sky130_fd_sc_hd__o21ai_2``  1       36    Qualify an enable
+mux2     ``sky130_fd_sc_hd__mux2_2``   1       36    Select a value, hold a register
+buf      ``sky130_fd_sc_hd__buf_4``    1       36    Drive a long leg, fix a hold path
+sdfrtp   ``sky130_fd_sc_hd__sdfrtp_2`` 2       72    Add a pipeline stage or a state bit
+tie      ``sky130_fd_sc_hd__conb_1``   2       72    Hold the cluster's inputs low
 ======== ============================= ======= ===== ====================================
 
 Clusters are placed on a grid of 200 um tiles. A tile that holds at least 32
 flip-flops of one domain gets a cluster at the median position of those flops,
 named after the unit that owns most of them, and a unit that owns no such tile
 gets one cluster at the median of its flops. In the ``osm_top`` layout of
-commit f61af43 this gives 33 clusters: 29 on ``core_clk`` (10 beside the pacer,
-6 beside the ingress writer, 5 beside the registers, 4 beside the FIFO's write
-side, 2 beside the rate controller and 1 each beside the buffer manager and the
-assembler), 2 on ``lclk`` (the FIFO's read side and the lane transmitter) and 2
-on ``hclk`` (the AHB-Lite slave). The 429 cells take 4,387 um2 beside 38,333
-other standard cells, and utilization with them is 45.37% (own utilization
-check). In the trial placement of ``osm_top_64`` the same rule gives 49
-clusters of 637 cells: 45 on ``core_clk`` (18 beside the pacer and 9 beside the
-ingress writer among them), 2 on ``lclk`` and 2 on ``hclk``. The spare cell
+commit 47b3d0e this gives 36 clusters: 32 on ``core_clk`` (10 beside the pacer,
+6 beside the ingress writer, 5 beside the FIFO's write side, 4 beside the
+registers, 3 each beside the buffer manager and the rate controller and 1
+beside the assembler), 2 on ``lclk`` (the FIFO's read side and the lane
+transmitter) and 2 on ``hclk`` (the AHB-Lite slave). The 468 cells take
+4,785 um2 beside 37,095 other standard cells, and utilization with them is
+45.23% (own utilization check). In the trial placement of ``osm_top_64`` the
+same rule gives 49 clusters of 637 cells: 45 on ``core_clk`` (18 beside the
+pacer and 9 beside the ingress writer among them), 2 on ``lclk`` and 2 on
+``hclk``. The spare cell
 table lists the clusters of the current layout.
 
 The tile size follows from the reach of a fix. The flow's wire model gives
