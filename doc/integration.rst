@@ -979,7 +979,7 @@ final reports and the own checks of ``make CONFIG=osm_top_64 own-checks``.
 The views of that layout pass their own check (``make CONFIG=osm_top_64
 handoff``, run record Release 3.1).
 ``osm_top_64`` is not signed off. Its sign-off passes every check of the
-layout, timing, decks and clocks, but four runs of the locked testbench miss
+layout, timing, decks and clocks, but four runs of the testbench miss
 at 64 flows on checks built for 32 flows, and the checks that need them
 fail with them (gate-level simulation, coverage, mutants, power, IR drop and
 the payload and power goals). The release notes give the reasons (Release
@@ -1228,8 +1228,8 @@ straps to them as for ``osm_top``.
 
 Sign-off measures power from the workload run on the final netlist, and its
 IR drop analysis takes its currents from that power. At 64 flows the
-workload run misses on the locked testbench's 32-flow pacer vectors, so the
-whole sign-off of the release 3.0 layout has no power figure and no IR drop
+workload run misses on the locked 32-flow pacer vectors, so the sign-off of
+the layout has no power figure and no IR drop
 for the derivative. The specification estimates the power per class from
 ``osm_top``'s release 2.0 figures at 84.45 mW at tt in the workload run,
 against the 85 mW goal: 33.43 mW in the SRAMs, 21.80 mW in the flip-flops,
@@ -1258,7 +1258,7 @@ Open points of the derivative
 
 Beside the known limits below, which hold for both configurations:
 
-- Four runs of the locked testbench fail at 64 flows on checks built for 32
+- Four runs of the testbench fail at 64 flows on checks built for 32
   flows, and stand in the list of open items (release notes, Release 3.0).
   The release run of ``osm_top_64`` cannot pass while they stand.
 - At ss 52 ``core_clk`` tree pins exceed the clock-path limit of 0.22 ns

@@ -1,6 +1,124 @@
 Cuxhaven-OSM release notes
 ==========================
 
+Release 3.1
+-----------
+
+Release 3.1 mends three defects of the shared RTL and lays out both
+configurations again from synthesis. ``osm_top`` is signed off on its new
+layout, and ``osm_top_64`` stays open on the rows of ``tb/pending`` as in
+release 3.0 (run record Release 3.1). The function is that of release 3.0
+but for the three repairs.
+
+What changed
+~~~~~~~~~~~~
+
+- The ingress no longer lets a first word take a credit that a framing drop
+  gives back in the cycle of its flow's flush pulse or the cycle after it. A
+  short cell right before a flush pulse could let the next cell of the flow
+  through, the flush then took one credit too many off the claims, and once
+  the cell left the pool the claims total wrapped and stopped every credit
+  until a core reset.
+- The AHB-Lite slave's core-ready synchronizer has no reset, so the first
+  access after a fabric reset reads ``STATUS.core_ready`` as the core drives
+  it, and a clear of ``core_reset_seen`` in that access is kept.
+- The slave's request address, direction and data have no reset and load
+  only outside a fabric reset, so a request that the reset abandons is copied
+  by the register engine as written or not at all.
+- The testbench's ``sweep_fabric`` run checks the first ``STATUS`` access
+  after a fabric reset and a flush right after a framing drop, swept over
+  every core cycle of the flush write. The own check ``make
+  ahb-hold-checks`` compares each copy of a request with the request raised
+  through fabric resets in every cycle of a ``CTRL`` write. Sign-off plants
+  each defect back as a fault and sees its test fail.
+- The testbench powers up with every reset falling once through the test
+  bypass, so that flip-flops behind closed clock gates take their reset in
+  simulation whatever the simulator's random start.
+- The flow buffers input ports again after each timing repair, because setup
+  repair had hung the test-mode reset mux on ``core_rst_n`` itself.
+- ``osm_top_64`` no longer takes the clock rule repair, which its new layout
+  does not need. The repair's stages stay in the tree and run at commit
+  b417b35.
+
+The two configurations
+~~~~~~~~~~~~~~~~~~~~~~
+
+Cells per unit are from each configuration's synthesis. The other figures are
+of the layouts of commit 47b3d0e, from the partial sign-offs of those layouts
+and the own checks (run record Release 3.1), which the whole sign-offs from
+clean clones repeated with the same DEF and netlist. Timing is sign-off's
+worst slack over every path, on its extraction, in ns.
+
+============================================ ======================== ========================
+Figure                                       ``osm_top``              ``osm_top_64``
+============================================ ======================== ========================
+Slot pacer, synthesized cells                11,432                   22,818
+Ingress writer                               6,879                    12,534
+Registers                                    4,435                    6,099
+Rate controller                              3,281                    3,483
+Async FIFO                                   2,040                    2,049
+Assembler                                    1,846                    2,095
+Buffer manager                               1,162                    1,218
+Lane transmitter, AHB-Lite slave, pool, top  844                      821
+Synthesized cells in all                     31,919                   51,117
+Standard and spare cells, routed             37,095 and 468           59,323 and 598
+Die area (goal), mm2                         6.382 (6.39)             7.021 (7.2)
+Utilization                                  45.23%                   44.89%
+Spare cell clusters                          36                       46
+func setup, ss / tt / ff                     +0.204 / +0.249 / +0.245 +0.196 / +0.246 / +0.245
+func hold, ss / tt / ff                      +0.264 / +0.230 / +0.113 +0.271 / +0.208 / +0.106
+shift and capture setup, ss                  +1.974                   +2.566
+shift and capture hold, ss / tt / ff         +0.499 / +0.230 / +0.113 +0.516 / +0.208 / +0.106
+Worst SRAM read setup at ss                  +0.94                    +0.85
+``core_clk`` skew, insertion at ss           0.318, 2.795             0.415, 3.154
+``core_clk`` skew, insertion at ff           0.139, 1.045             0.153, 1.174
+``lclk`` skew, insertion at ss               0.461, 2.199             0.148, 2.268
+``lclk`` skew, insertion at ff               0.214, 0.855             0.089, 0.886
+Tree cells                                   990                      1,594
+Worst clock-path transition, ss / tt / ff    0.228 / 0.140 / 0.103    0.259 / 0.159 / 0.114
+Lanes at ss                                  -0.178 to -0.095         -0.174 to -0.090
+Lanes at ff                                  -0.086 to -0.064         -0.085 to -0.065
+``tx_fclk`` spread, ss and ff                0.019, 0.006             0.098, 0.034
+Power at tt in the workload run (goal 85)    69.47 mW                 not measured,
+                                                                      estimate 84.45 mW
+============================================ ======================== ========================
+
+The transition figures are from the own clock slew check on sign-off's
+extraction. At ss, 9 of 9,260 ``core_clk`` tree pins of ``osm_top`` exceed
+0.22 ns, at most 0.2277 ns, where release 2.0 read 0.208 ns, and 52 of 14,183
+of ``osm_top_64``'s, at most 0.259 ns. Both are listed misses of the own
+checks.
+
+Open items of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The open items of release 3.0 stay open, with these changes:
+
+- ``osm_top``'s clock-path transition at ss is a listed miss of the own
+  checks: two ``core_clk`` nets of the new layout read up to 0.2277 ns, the
+  channel spine's first segment east of the trunk with 5% more wire
+  capacitance from its neighbours than in release 2.0, and one band branch
+  whose net grew from 300 to 480 um. Two attempts failed.
+- ``osm_top_64``'s listed transition miss grew to 52 pins at up to 0.259 ns,
+  most of them in the trees of eight credit-state gates whose registers
+  placement spread over up to 480 um.
+- The first-cycle ``STATUS`` test covers a ready core only, the flush sweep
+  meets the ingress defect in one trial, and the request hold check runs
+  only in the own checks, on internal names.
+- One branch of the slave (a core that stops being ready while the slave
+  waits for an abandoned handshake to return to idle) is no longer reached by
+  the bench. Coverage still passes.
+
+Rebuilding release 3.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 is rebuilt in a clean clone at its commit by ``make signoff``,
+which builds each configuration from the RTL to GDS, runs its whole
+sign-off, the own checks and the SRAM path report, as for release 3.0.
+``make handoff`` and ``make CONFIG=osm_top_64 handoff`` build the hand-off
+views. Release 3.0 is rebuilt at commit bb5ac8c, where ``osm_top`` still
+builds the release 2.0 layout.
+
 Release 3.0
 -----------
 

@@ -2306,8 +2306,8 @@ aside), so the trees' power follows the number of leaves. The scaling by
 sinks holds only if the leaves of ``osm_top_64`` fill as well as those of
 ``osm_top``. The measured figure of the first sign-off of ``osm_top_64``
 was to decide the goal. Sign-off measures power from the workload run on the
-final netlist, and at 64 flows that run misses on the locked testbench's
-32-flow pacer vectors, so the sign-off of the release 3.0 layout has no power
+final netlist, and at 64 flows that run misses on the locked 32-flow pacer
+vectors, so the sign-offs of the release 3.0 and 3.1 layouts have no power
 figure and the goal stays open (run record Release 3.0 sign-off of
 osm_top_64). The layout of commit 47b3d0e has 1,594 tree cells against the
 990 of ``osm_top``, 1.61 times as many, where the estimate assumed the 1.51

@@ -308,9 +308,39 @@ in the records.
      - 0
      - 44.96% utilization; 42 nets rerouted by the repair, clock rule met; 11 tree pins over 0.22 ns (listed)
      - b417b35, SIGNOFF OPEN, every open item on ``tb/pending``; release run SIGNOFF FAIL on those items
+   * - release_3_1 layouts (both), repaired RTL
+     - routed, extracted, partial sign-off
+     - +0.204 (``osm_top``), +0.196 (``osm_top_64``), sign-off
+     - 0.00
+     - +0.113, +0.106 (ff)
+     - 0
+     - 0
+     - 45.23% and 44.89% utilization; first ``osm_top`` layout failed the electrical check on ``core_rst_n`` (port buffer removed by repair), fixed in the flow; clock slew at ss listed on both (9 and 52 pins)
+     - 12f0a58 to 24904f2 (same DEFs)
+   * - release_3_1_clean, ``osm_top``
+     - make signoff, clean clone
+     - +0.204 (sign-off)
+     - 0.00
+     - +0.113 (ff)
+     - 0
+     - 0
+     - 45.23% utilization, 69.47 mW, 31 checks passed, own checks 16 passed and 1 listed (clock slew at ss)
+     - 47b3d0e, SIGNOFF PASS in 48 min 50 s
+   * - release_3_1_clean, ``osm_top_64``
+     - make signoff, clean clone
+     - +0.196 (sign-off)
+     - 0.00
+     - +0.102 (ff, removal)
+     - 0
+     - 0
+     - 44.89% utilization; 24 checks passed, the open ones on ``tb/pending``; own checks 15 passed and 2 listed (clock slew at ss, 52 pins)
+     - b601377, SIGNOFF OPEN in 57 min 8 s
 
 Records:
 
+- ``release_3_1.rst``: the three RTL repairs and their tests, the
+  testbench's power-up, both layouts of the repaired RTL, their partial and
+  whole sign-offs, own checks and what stays open.
 - ``trial_synthesis.rst``: cell counts per unit and the choice of ``NUM_FLOWS``.
 - ``release_2_0_layout.rst``: the trials of the planned clock trees, the trees
   against release 1.3, congestion with the clock rule, the capture mode's
