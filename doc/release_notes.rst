@@ -112,7 +112,9 @@ The open items of release 3.0 stay open, with these changes:
 Rebuilding release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.1 is rebuilt in a clean clone at its commit by ``make signoff``,
+Release 3.1 is commit f30ef35, where the release run of ``osm_top``
+(``signoff run signoff/osm_top.toml --release``) ended in SIGNOFF PASS with
+nothing open. It is rebuilt in a clean clone at that commit by ``make signoff``,
 which builds each configuration from the RTL to GDS, runs its whole
 sign-off, the own checks and the SRAM path report, as for release 3.0.
 ``make handoff`` and ``make CONFIG=osm_top_64 handoff`` build the hand-off

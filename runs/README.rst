@@ -325,7 +325,7 @@ in the records.
      - 0
      - 0
      - 45.23% utilization, 69.47 mW, 31 checks passed, own checks 16 passed and 1 listed (clock slew at ss)
-     - 47b3d0e, SIGNOFF PASS in 48 min 50 s
+     - 47b3d0e, SIGNOFF PASS in 48 min 50 s; release run at f30ef35 SIGNOFF PASS
    * - release_3_1_clean, ``osm_top_64``
      - make signoff, clean clone
      - +0.196 (sign-off)

@@ -292,6 +292,19 @@ passes on the RTL and on both netlists. Own checks: 15 passed, 2 listed
 misses (buffer manager covers of ``pacer_spread``, clock slew at ss), 0
 failed.
 
+The release run ``signoff run signoff/osm_top.toml --release -j 8 --out
+build/signoff/release`` then ran in the clone of ``osm_top``'s sign-off,
+brought to commit f30ef35, which changes only documents and records, on the
+same build. It ended with exit 0 in 43 min 6 s::
+
+    PASS  drc          3 of 3 items passed, 2390 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 180 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS osm_top: 31 passed; not applicable: frozen, rebuilt, levels
+
+with the figures of the ``make signoff`` run. Release 3.1 is commit f30ef35.
+
 CI at commit 24904f2, in a clean clone with an empty home, passed 27 of 27
 steps (19 for ``osm_top``, 8 for ``osm_top_64``) in 862 s, beside the
 sign-off of ``osm_top``. The hand-off views of both layouts were built by
