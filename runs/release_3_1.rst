@@ -307,7 +307,8 @@ with the figures of the ``make signoff`` run. Release 3.1 is commit f30ef35.
 
 CI at commit 24904f2, in a clean clone with an empty home, passed 27 of 27
 steps (19 for ``osm_top``, 8 for ``osm_top_64``) in 862 s, beside the
-sign-off of ``osm_top``. The hand-off views of both layouts were built by
+sign-off of ``osm_top``, and at commit 465714d, with every record above, 27
+of 27 steps in 901 s. The hand-off views of both layouts were built by
 ``make handoff`` and ``make CONFIG=osm_top_64 handoff`` and pass their check.
 
 What failed or stays open
