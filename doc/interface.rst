@@ -276,8 +276,9 @@ Offset  Name            Type Fields
 
 Counters (RC) are 32 bits, wrap around, reset to 0 with the core, and are
 cleared by any write. The core builds at most two containers ahead of the last
-one that the lanes have begun to send, so its counters can lead the lanes by
-that many. A write to ``PERIOD`` gets ERROR if the value is below 64, above
+one that the lanes have begun to send, or three after a line reset until the
+lanes begin the next one, because the container that was being written is
+lost. Its counters can lead the lanes by that many. A write to ``PERIOD`` gets ERROR if the value is below 64, above
 4096, below ``NUM_FLOWS``, or below the sum of the minimum counts of the
 enabled flows. A new period takes effect at a period boundary once the
 counts fit it (see the specification, section Rate control and pacing).
