@@ -63,6 +63,11 @@ set gate_drive_limit 2
 # A gate with more registers than this hangs straight on the band spine
 set gate_leaf_limit 40
 
+# Bound on the slowest pin of every planned net, on placement wires at ss, in ns, and the rounds of
+# splitting that may reach it (bound_tree_nets, below)
+set tree_slew_bound 0.18
+set bound_rounds 8
+
 # The configuration's own values of any of these settings (flow/config)
 if {[info exists ::clock_plan_settings]} {
     dict for {name value} $::clock_plan_settings {
@@ -616,6 +621,210 @@ proc plan_small_tree {clock prefix {kept {}}} {
     lassign [centroid_of $loads] - line_y
     plan_spine $prefix $pin_x $line_y $root_net [plan_group clk_tap_$prefix branch $loads $::tap_fanout $line_y]
     set ::spine_segment $saved
+}
+
+# Bound every planned net by its load. The length and fanout limits above keep most nets under the
+# clock-path transition limit, but where placement spreads a group's sinks the net's wire can carry
+# more than its driver takes within the limit. After the plan is placed, every net that a planned
+# buffer or pair drives is timed on placement wires at ss, and one whose slowest pin reads over the
+# bound is split: a twin of its driver, fed from the same net, takes half of its loads by region,
+# so that both stay at the same depth. A net with one load that is a planned buffer has that load
+# moved a quarter of the way towards the driver, and so are the planned buffers on a net whose feed
+# has no room for a twin. Sign-off's extraction read up to 0.03 ns more than the placement estimate
+# on such nets, so the bound (tree_slew_bound, above) stands that far under the limit.
+
+# Largest rising or falling slew at a pin, on the wires last estimated
+proc pin_slew_max {iterm} {
+    set pin [get_pins [string map {[ \\[ ] \\]} [$iterm getName]]]
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+proc net_slew_max {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set worst [expr {max($worst, [pin_slew_max $iterm])}]
+    }
+    return $worst
+}
+
+proc is_plan_buffer {inst} {
+    expr {[string match clk_* [$inst getName]] && ![string match clk_pad_* [$inst getName]] && ![$inst isDoNotTouch]
+        && [regexp {__clkbuf_} [[$inst getMaster] getName]]}
+}
+
+# The pair whose second inverter is given: {first second feed_net}, or {} where it is none
+proc pair_of {inst} {
+    if {![string match clk_* [$inst getName]] || [$inst isDoNotTouch]
+            || ![string match *__clkinv_* [[$inst getMaster] getName]]} {
+        return {}
+    }
+    set middle [[input_of $inst] getNet]
+    set drivers {}
+    foreach iterm [$middle getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    if {[llength $drivers] != 1 || [llength [$middle getITerms]] != 2} {
+        return {}
+    }
+    set first [lindex $drivers 0]
+    if {![string match *__clkinv_* [[$first getMaster] getName]]} {
+        return {}
+    }
+    list $first $inst [[input_of $first] getNet]
+}
+
+proc shift_inst {inst dx dy} {
+    lassign [inst_center $inst] x y
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set half_w [expr {([$box xMax] - [$box xMin]) / 2.0 / $dbu}]
+    set half_h [expr {([$box yMax] - [$box yMin]) / 2.0 / $dbu}]
+    $inst setLocation [um [expr {$x + $dx - $half_w}]] [um [expr {$y + $dy - $half_h}]]
+    $inst setPlacementStatus PLACED
+}
+
+# Whether a net can take one more input: it reads 0.03 ns under the bound, or a planned buffer or
+# pair drives it whose own feed can take the twin that a split would add
+proc net_has_room {net {depth 0}} {
+    if {[net_slew_max $net] <= $::tree_slew_bound - 0.03} {
+        return 1
+    }
+    if {$depth > 12} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            set pair [pair_of $driver]
+            if {[llength $pair]} {
+                return [net_has_room [lindex $pair 2] [expr {$depth + 1}]]
+            } elseif {[is_plan_buffer $driver]} {
+                return [net_has_room [[input_of $driver] getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return 0
+}
+
+# Split the net that a planned buffer or pair drives; returns 1 where it did
+proc split_plan_net {net} {
+    set iterm_out ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set iterm_out $iterm
+        }
+    }
+    if {$iterm_out eq ""} {
+        return 0
+    }
+    set driver [$iterm_out getInst]
+    set loads [net_sinks $net]
+    set pair [pair_of $driver]
+    if {![is_plan_buffer $driver] && [llength $pair] == 0} {
+        return 0
+    }
+
+    # The twin loads the net that feeds the driver. Where a port or a register gate drives that net,
+    # which cannot be split in turn, it must have room for one more input. Without a twin, the loads
+    # that are planned buffers move a quarter of the way towards the driver, so that their own nets,
+    # which are split in turn, take more of the wire.
+    set feed_net [[input_of [expr {[llength $pair] ? [lindex $pair 0] : $driver}]] getNet]
+    set room [net_has_room $feed_net]
+    if {[llength $loads] < 2 || !$room} {
+        lassign [inst_center $driver] x y
+        set pulled 0
+        foreach load $loads {
+            set inst [[lindex $load 0] getInst]
+            if {[is_plan_buffer $inst] && abs($x - [lindex $load 1]) + abs($y - [lindex $load 2]) > 40.0} {
+                shift_inst $inst [expr {($x - [lindex $load 1]) / 4.0}] [expr {($y - [lindex $load 2]) / 4.0}]
+                puts "clock bound: [$inst getName] moved a quarter of the way towards [$driver getName]"
+                incr pulled
+            }
+        }
+        return [expr {$pulled > 0}]
+    }
+
+    # Two groups by region; the twin takes the second
+    lassign [bisect $loads [expr {([llength $loads] + 1) / 2}]] near far
+    incr ::bound_twins
+    set suffix s$::bound_twins
+    lassign [centroid_of $loads] cx cy
+    lassign [centroid_of $near] nx ny
+    lassign [centroid_of $far] fx fy
+    set name [$driver getName]
+    if {[llength $pair]} {
+        lassign $pair first second feed
+        set base [regsub {_1$} $name ""]
+        lassign [inst_center $first] x y
+        set twin_net [plan_pair ${base}_$suffix [expr {$x - 2.0}] [expr {$y + 5.44}] $feed [$net getName]_$suffix]
+    } else {
+        set kind [expr {[regexp {__clkbuf_8$} [[$driver getMaster] getName]] ? "gated_leaf" : "leaf"}]
+        set input_net [[input_of $driver] getNet]
+        lassign [inst_center $driver] x y
+        if {[string match clk_drive_* $name]} {
+            # Beside its gate, one row up
+            set tx $x
+            set ty [expr {$y + 2.72}]
+        } elseif {[string match clk_tap_band_* $name]} {
+            # On its spine's line
+            set tx [expr {$x + $fx - $cx}]
+            set ty $y
+            shift_inst $driver [expr {$nx - $cx}] 0.0
+        } else {
+            set tx [expr {$x + $fx - $cx}]
+            set ty [expr {$y + $fy - $cy}]
+            shift_inst $driver [expr {$nx - $cx}] [expr {$ny - $cy}]
+        }
+        set twin [plan_cell $kind ${name}_$suffix 0.0 0.0]
+        $twin swapMaster [$driver getMaster]
+        shift_inst $twin $tx $ty
+        lassign [inst_center $twin] px py
+        shift_inst $twin [expr {$tx - $px}] [expr {$ty - $py}]
+        set twin_net [plan_net [$net getName]_$suffix]
+        [output_of $twin] connect $twin_net
+        [input_of $twin] connect $input_net
+    }
+    connect_all $far $twin_net
+    puts [format "clock bound: %s split, %d loads kept, %d on %s" [$net getName] [llength $near] [llength $far] [$twin_net getName]]
+    return 1
+}
+
+# Split or pull every net over the bound until none is, or the rounds run out; the nets that cannot
+# be split are reported
+proc bound_tree_nets {} {
+    set ::bound_twins 0
+    for {set round 1} {$round <= $::bound_rounds} {incr round} {
+        estimate_parasitics -placement
+        set over {}
+        foreach clock {core_clk lclk hclk} {
+            foreach item [tree_nets $clock] {
+                set net [lindex $item 0]
+                if {[$net isDoNotTouch]} {
+                    continue
+                }
+                set slew [net_slew_max $net]
+                if {$slew > $::tree_slew_bound} {
+                    lappend over [list $net $slew]
+                }
+            }
+        }
+        set changed 0
+        foreach item $over {
+            lassign $item net slew
+            if {[split_plan_net $net]} {
+                incr changed
+            } else {
+                puts [format "clock bound: %s reads %.3f ns and can be neither split nor pulled" [$net getName] $slew]
+            }
+        }
+        puts [format "clock bound: round %d, %d nets over %.3f ns, %d split or pulled" $round [llength $over] $::tree_slew_bound $changed]
+        if {$changed == 0} {
+            break
+        }
+        detailed_placement
+    }
 }
 
 # Pad each leaf whose registers arrive early with a clock delay cell ahead of it, the one that

@@ -132,6 +132,7 @@ plan_small_tree lclk line $kept_leaves
 plan_small_tree hclk fabric
 set_propagated_clock [all_clocks]
 detailed_placement
+bound_tree_nets
 check_placement
 global_connect
 
