@@ -18,7 +18,8 @@ include eco.mk
 # the checks that run at every landing
 CI_STEPS := lock sram-derates sram-derates-selftest model-check bench-signoff toggle-checks toggle-checks-selftest \
     bufmgr-checks gating-checks \
-    gating-checks-selftest ahb-hold-checks ahb-hold-checks-selftest clock-rule-selftest handoff-selftest flow-ci spare-selftest \
+    gating-checks-selftest ahb-hold-checks ahb-hold-checks-selftest clock-rule-selftest handoff-selftest signoff-verdict-selftest \
+    flow-ci spare-selftest \
     equiv-ci early-ci floorplan-check-ci
 
 # The 64-flow derivative's checks run beside them in its own build folder. Its bench runs without

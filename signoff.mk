@@ -19,7 +19,7 @@ OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OWN_CHECKS = lane-table clock-tree utilization netlist-reset scan-shift npc-pairs bufmgr-checks sram-derates spare-table \
     gating-checks clock-rule clock-slew duty-cycle toggle-checks toggle-netlist ahb-hold-checks
 
-.PHONY: own-checks own-checks-selftest signoff signoff-config lane-table-doc spare-table-doc sram-paths sram-budget-doc sram-derates-report \
+.PHONY: own-checks own-checks-selftest signoff signoff-config signoff-verdict-selftest lane-table-doc spare-table-doc sram-paths sram-budget-doc sram-derates-report \
     gating-checks-survivors toggle-case clock-rule-repair-selftest $(OWN_CHECKS) \
     $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -133,11 +133,31 @@ SIGNOFF_CONFIGS ?= osm_top osm_top_64
 
 signoff-config:
 	$(MAKE) --no-print-directory -f flow/Makefile flow layout
-	@status=0; \
+	@status=0; mkdir -p $(OWN_BUILD); \
 	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(CONFIG_BUILD)/signoff/full || status=1; \
-	$(OWN_MAKE) own-checks || status=1; \
+	{ $(OWN_MAKE) own-checks; echo $$? > $(OWN_BUILD)/own_checks.exit; } 2>&1 | tee $(OWN_BUILD)/own_checks.log; \
+	[ "$$(cat $(OWN_BUILD)/own_checks.exit)" = 0 ] || status=1; \
 	$(OWN_MAKE) sram-paths || status=1; \
-	exit $$status
+	scripts/signoff_verdict.sh $(CONFIG) $(CONFIG_BUILD)/signoff/full/report.json $(OWN_BUILD)/own_checks.log $$status
+
+# The verdict must refuse an open sign-off, a listed miss of the own checks and a failed step, and
+# give the signed-off line only where all three are clean
+signoff-verdict-selftest:
+	@echo "signoff-verdict: an open sign-off, a listed own miss, a failed step and a missing report must each fail"
+	@for case in "tests/cases/verdict_open.json tests/cases/own_checks_pass.log 0 SIGNOFF OPEN" \
+	        "tests/cases/verdict_pass.json tests/cases/own_checks_listed.log 0 1 own checks are listed misses" \
+	        "tests/cases/verdict_pass.json tests/cases/own_checks_pass.log 1 a step ended with exit 1" \
+	        "tests/cases/no_such_report.json tests/cases/own_checks_pass.log 0 no sign-off report"; do \
+	    set -- $$case; report=$$1; log=$$2; steps=$$3; shift 3; \
+	    if out=$$(scripts/signoff_verdict.sh $(CONFIG) $$report $$log $$steps); then \
+	        echo "$$out"; echo "signoff-verdict: $$report, $$log and exit $$steps were called signed off"; exit 1; \
+	    fi; \
+	    echo "$$out" | grep -F "not signed off" | grep -F "$$*" || \
+	        { echo "$$out"; echo "signoff-verdict: the refusal does not name: $$*"; exit 1; }; \
+	done
+	@scripts/signoff_verdict.sh $(CONFIG) tests/cases/verdict_pass.json tests/cases/own_checks_pass.log 0 | grep -x "make signoff: $(CONFIG) signed off" || \
+	    { echo "signoff-verdict: the clean case was not called signed off"; exit 1; }
+	@echo "signoff-verdict: each bad case was refused and the clean case passed"
 
 # Lane spread at the pins, at ss and at ff
 lane-table:
