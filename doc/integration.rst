@@ -19,12 +19,16 @@ off by ``make signoff`` from a clean clone. The release run is recorded in
 ``runs/release_2_0.rst`` (run record Release 2.0 sign-off).
 
 The block comes in two configurations of the same RTL. ``osm_top`` has 32
-flows and is signed off at release 2.0. ``osm_top_64`` has 64 flows in a
-larger outline, added in release 3.0, and is described under The 64-flow
-derivative below. The rest of this guide describes ``osm_top``, and what it
-says holds for both configurations unless that section says otherwise.
+flows and is signed off at release 3.2. ``make signoff`` from a clean clone
+at commit d7e21b3 ended in SIGNOFF PASS with 31 checks passed, and every own
+check passed (run record Release 3.2). Release 3.1 was not signed off,
+because its own clock slew check missed the limit at ss. ``osm_top_64`` has
+64 flows in a larger outline, added in release 3.0, and is described under
+The 64-flow derivative below. The rest of this guide describes ``osm_top``,
+and what it says holds for both configurations unless that section says
+otherwise.
 
-The figures below are of the layout that the flow builds at commit 47b3d0e,
+The figures below are of the layout that the flow builds at commit 4c5d4f6,
 unless a figure names another commit, and each names the run that made it:
 sign-off of that layout, the flow's final reports, the own checks of ``make
 own-checks``, or ``make handoff`` on the same database. Build the views that
@@ -100,7 +104,7 @@ for every port with a budget, a setup and a hold arc at an input or a
 clock-to-output arc at an output. The scan outputs are held at 0 in the
 functional mode, so the functional views give them no arc.
 ``make handoff-selftest`` shows the check failing on the bad views in
-``tests/cases/views_bad.*``. On the layout of commit 47b3d0e every view
+``tests/cases/views_bad.*``. On the layout of commit 4c5d4f6 every view
 passed it (``make handoff``).
 
 Port timing of the views
@@ -113,7 +117,7 @@ port against the clock pin, because a view has no clock tree in which to find
 a reference register. Their slacks are therefore not sign-off figures, and
 the hold slacks of ``cli_data`` at every corner and of ``hwdata`` at ff are
 negative there for that reason. The table gives some of the figures of
-``make handoff`` on the layout of commit 47b3d0e, in ns.
+``make handoff`` on the layout of commit 4c5d4f6, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -127,52 +131,52 @@ negative there for that reason. The table gives some of the figures of
      - ff, view
    * - ``cli_data[0]``
      - hold slack
-     - -1.136
-     - -1.136
-     - -0.504
-     - -0.504
+     - -1.146
+     - -1.146
+     - -0.509
+     - -0.509
    * - ``cli_ready``
      - late arrival
-     - 4.219
-     - 4.222
-     - 1.489
-     - 1.490
+     - 4.165
+     - 4.167
+     - 1.471
+     - 1.471
    * - ``hwdata[0]``
      - setup slack
-     - 7.678
-     - 7.678
-     - 8.289
-     - 8.289
+     - 7.670
+     - 7.670
+     - 8.287
+     - 8.287
    * - ``hrdata[0]``
      - early arrival
-     - 2.251
-     - 2.249
-     - 0.767
-     - 0.767
+     - 2.247
+     - 2.246
+     - 0.764
+     - 0.763
    * - ``fr_slot``
      - hold slack
-     - 1.120
-     - 1.120
-     - 0.957
-     - 0.957
+     - 0.977
+     - 0.977
+     - 0.855
+     - 0.855
    * - ``tx_ctl[3]``
      - late arrival
-     - 3.064
-     - 3.066
-     - 1.125
-     - 1.125
+     - 3.084
+     - 3.086
+     - 1.133
+     - 1.133
    * - ``tx_ctl[3]``
      - setup slack
-     - 0.214
-     - 0.014
-     - 0.250
-     - 0.172
+     - 0.219
+     - 0.017
+     - 0.252
+     - 0.173
    * - ``tx_ctl[3]``
      - hold slack
-     - 0.294
-     - 0.093
-     - 0.442
-     - 0.363
+     - 0.289
+     - 0.086
+     - 0.440
+     - 0.361
 
 Every arc of the inputs, the client bus and the AHB-Lite port agrees within
 6 ps. The lane outputs (``tx_data``, ``tx_ctl``) agree in arrival within
@@ -189,8 +193,8 @@ Outline and pins
 The die is 3,571.44 by 1,787.04 um, 2:1 with its long side south. The
 standard-cell rows start 10.12 um inside the west and east edges and 5.44 um
 inside the south and north edges, which gives a core of 3,551.2 by
-1,776.16 um at 45.23% utilization (own utilization check of the layout of
-commit 47b3d0e, with the spare cells counted and decap, taps and fill left
+1,776.16 um at 45.39% utilization (own utilization check of the layout of
+commit 4c5d4f6, with the spare cells counted and decap, taps and fill left
 out).
 
 All 198 signal pins are on met2 on the south edge, in the frozen order west
@@ -243,7 +247,7 @@ met2 track grid, so a pitch of 10.0 um appears as 9.66 or 10.12 um.
      - 3,419.87 to 3,452.99
      - 11.04
 
-The positions are those of the routed DEF of commit 47b3d0e, unchanged from
+The positions are those of the routed DEF of commit 4c5d4f6, unchanged from
 release 1.0, and the floorplan check of every landing holds the side, the
 layer and the order. The supply pins are described under Power.
 
@@ -269,51 +273,51 @@ four forwarded clocks.
      - 12.0 ns
      - 0.36 ns
      - skew 0.6 ns, insertion 3.2 ns
-     - 0.318, 2.795 ns
-     - 0.139, 1.045 ns
+     - 0.340, 2.814 ns
+     - 0.150, 1.060 ns
    * - ``lclk``
      - framer, 78.125 MHz
      - 12.8 ns
      - 0.384 ns
      - skew 0.5 ns, insertion 2.7 ns
-     - 0.461, 2.199 ns
-     - 0.214, 0.855 ns
+     - 0.399, 2.215 ns
+     - 0.185, 0.862 ns
    * - ``hclk``
      - fabric, 50 MHz
      - 20.0 ns
      - 0.6 ns
      - none stated
-     - 0.200, 1.097 ns
+     - 0.201, 1.095 ns
      - 0.064, 0.405 ns
    * - ``tx_fclk[3:0]``
      - generated in the block from ``lclk``
      - 12.8 ns
      - 0.384 ns
      - within 1.5 ns of one another
-     - 0.019 ns apart
-     - 0.006 ns apart
+     - 0.028 ns apart
+     - 0.009 ns apart
 
 Hold uncertainty is 0.05 ns on every clock. The tree figures come from the
 own clock tree check on extracted wires, with maximum RC at ss and minimum RC
 at ff, and the ``tx_fclk`` spread from the own lane table (``make
-own-checks``), both of the layout of commit 47b3d0e. Skew and insertion count
+own-checks``), both of the layout of commit 4c5d4f6. Skew and insertion count
 every sink of a tree, the spare flip-flops and, for ``core_clk``, the 18 SRAM
 clock pins among them. The specification sets the insertion targets 0.3 ns
 under the 3.5 ns and 3.0 ns that the block must meet, so that a later change
 can add a stage. In the sign-off run of the same layout the skew at the
-port registers was 0.069 ns on ``core_clk``, 0.258 ns on ``lclk`` and
-0.087 ns on ``hclk`` at ss, against sign-off's limits of 0.5, 0.5 and 0.6 ns.
+port registers was 0.090 ns on ``core_clk``, 0.121 ns on ``lclk`` and
+0.086 ns on ``hclk`` at ss, against sign-off's limits of 0.5, 0.5 and 0.6 ns.
 
 The trees are built from a fixed plan (specification, section Clock trees),
 not by the tree builder, and every tree cell is a clock cell of the kit. On
-the layout of commit 47b3d0e the own clock tree check found 990 tree cells:
-662 ``clkbuf_16``, 37 pairs of ``clkinv_4`` and ``clkinv_16``, 87 clock
-gates, 75 clock delay cells, 83 ``clkbuf_2`` pads, 5 ``clkbuf_8`` lane and
+the layout of commit 4c5d4f6 the own clock tree check found 1,041 tree cells:
+680 ``clkbuf_16``, 48 pairs of ``clkinv_4`` and ``clkinv_16``, 87 clock
+gates, 92 clock delay cells, 77 ``clkbuf_2`` pads, 5 ``clkbuf_8`` lane and
 framer leaves and the 4 ``clkbuf_4`` port buffers of ``tx_fclk``. Every clock
 net above the leaves routes on met3 and met4 under a non-default rule. The
 root nets, trunks and spines take ``clock_trunk`` (double width and spacing)
 and the other nets ``clock_branch`` (double spacing). The own clock rule check
-(``make clock-rule``) found all 476 of these nets under their rule and no
+(``make clock-rule``) found all 527 of these nets under their rule and no
 spacing violation. The closest other wire lay 0.600 um from a rule wire, and
 the short taper segments at the pins keep the default width and spacing.
 
@@ -321,11 +325,10 @@ The constraints of every mode limit the transition on clock paths to 0.22 ns
 at every corner, which keeps the clock pins within 0.15 ns at tt. The own
 clock slew check (``make clock-slew``) reads the slew at every pin of every
 tree on sign-off's extraction in func, shift and capture. On the layout of
-commit 47b3d0e the worst pin was at 0.228 ns at ss, 0.140 ns at tt and
-0.103 ns at ff in each of the three modes. At ss 9 of the 9,260 ``core_clk``
-tree pins exceed the limit, by at most 0.008 ns, so the limit is not met
-there. It is a listed miss of the own checks. Sign-off found 125 ps at the
-clock pins at tt, against its limit of 150 ps.
+commit 4c5d4f6 the worst pin was at 0.2015 ns at ss, 0.1238 ns at tt and
+0.0945 ns at ff in each of the three modes. No pin of any tree exceeds the
+limit, the 9,352 ``core_clk`` tree pins among them. Sign-off found 119 ps at
+the clock pins at tt, against its limit of 150 ps.
 
 ``core_clk`` has 85 integrated clock gates (``sky130_fd_sc_hd__sdlclkp``) in
 the RTL: one on each of the 18 SRAM ports, enabled by the port's select; one
@@ -377,23 +380,23 @@ are derived under Framer capture below.
      - ff, minimum RC
    * - Lane data and control minus ``tx_fclk``, all lanes
      - -0.6 to +0.6 ns
-     - -0.178 to -0.095 ns
-     - -0.079 to -0.066 ns
+     - -0.181 to -0.090 ns
+     - -0.080 to -0.067 ns
    * - Spread of the four ``tx_fclk``
      - at most 1.5 ns
-     - 0.019 ns
-     - 0.006 ns
+     - 0.028 ns
+     - 0.009 ns
    * - Worst setup and hold slack of the lane outputs
      - at least 0
-     - +0.201 ns, +0.262 ns
-     - +0.244 ns, +0.433 ns
+     - +0.197 ns, +0.259 ns
+     - +0.245 ns, +0.432 ns
 
 The first two rows come from the own lane table, which lists every lane at
 both corners (``doc/lane_table.rst``), and the last from the flow's final
-timing, both of the layout of commit 47b3d0e. The negative offsets mean that
+timing, both of the layout of commit 4c5d4f6. The negative offsets mean that
 the data changes slightly before its clock edge at the pins. In sign-off's
 slack group on the same layout the worst functional setup of the block is a
-lane output (``tx_ctl[2]``, +0.204 ns at ss).
+lane output (``tx_ctl[2]``, +0.199 ns at ss).
 
 The window holds at the block's pins only. Skew between a lane's ten wires on
 the way to the framer adds to it, so route each lane as one matched group. The
@@ -420,7 +423,7 @@ the next word changes 0.55 ns before the next rising edge, at 12.25 ns, so the
 hold margin is 5.21 - D ns. The check gives one figure of D for each port and
 corner, and the table uses it for both edges.
 
-D comes from ``make duty-cycle`` on the layout of commit 47b3d0e, with
+D comes from ``make duty-cycle`` on the layout of commit 4c5d4f6, with
 extracted wires, maximum RC at ss and minimum RC at ff. Times are in ns after
 the rising edge of ``tx_fclk[i]`` at its pin. D counts from an ideal edge at
 the ``lclk`` port, so it includes the part that the constraints' input driver
@@ -441,25 +444,25 @@ than the tree alone would give.
      - Hold margin
    * - 0
      - ss
-     - -0.093
-     - 5.667
-     - 5.451
-     - 6.947
-     - 5.303
-   * - 1
-     - ss
      - -0.088
      - 5.672
      - 5.456
      - 6.952
      - 5.298
+   * - 1
+     - ss
+     - -0.087
+     - 5.673
+     - 5.457
+     - 6.953
+     - 5.297
    * - 2
      - ss
-     - -0.092
-     - 5.668
-     - 5.452
-     - 6.948
-     - 5.302
+     - -0.091
+     - 5.669
+     - 5.453
+     - 6.949
+     - 5.301
    * - 3
      - ss
      - -0.091
@@ -469,11 +472,11 @@ than the tree alone would give.
      - 5.301
    * - 0
      - ff
-     - -0.025
-     - 5.735
-     - 5.519
-     - 7.015
-     - 5.235
+     - -0.024
+     - 5.736
+     - 5.520
+     - 7.016
+     - 5.234
    * - 1
      - ff
      - -0.024
@@ -589,16 +592,16 @@ In all three modes the constraints drive every input from a
 to 1.5 ns and limit the transition on clock paths to 0.22 ns.
 
 The mean register arrivals below are the late arrivals, with derates, in the
-flow's final clock reports of the layout of commit 47b3d0e. The stand-alone
+flow's final clock reports of the layout of commit 4c5d4f6. The stand-alone
 constraints of the hand-off set each budget against a named reference
 register, so a timer takes that register's arrival at each corner.
 
 ========== ======== ========
 Clock      ss       ff
 ========== ======== ========
-core_clk   2.637 ns 0.982 ns
-lclk       2.012 ns 0.776 ns
-hclk       1.026 ns 0.391 ns
+core_clk   2.637 ns 0.983 ns
+lclk       2.034 ns 0.785 ns
+hclk       1.024 ns 0.390 ns
 ========== ======== ========
 
 At ss, for example, a client input may change no earlier than 2.637 ns after
@@ -658,7 +661,7 @@ Scan and test mode
 Scan is full scan with muxed-D flip-flops in eight chains, none of which
 crosses a clock domain. All 7,588 functional registers and the 72 spare
 flip-flops are on a chain, 7,660 flip-flops in all. The counts are those that
-the flow stitched in the layout of commit 47b3d0e.
+the flow stitched in the layout of commit 4c5d4f6.
 
 ===== ========== =========== =============
 Chain Clock      Flip-flops  Of them spare
@@ -686,17 +689,17 @@ SRAM port gates stay closed with the chip selects inactive, so the macros see
 no clock edge and no access while the chains shift. The own scan shift
 simulation of the final netlist (``make scan-shift``) shifts through every
 chain and counts the edges at the macros' clock pins, which must be none. On
-the layout of commit 47b3d0e it shifted every chain at its full length in
+the layout of commit 4c5d4f6 it shifted every chain at its full length in
 2,486 cycles and found no SRAM clock edge and no chip select.
 
 To capture a pattern after the chains are loaded:
 
 1. Keep ``test_mode`` at 1 and set ``scan_en`` to 0.
 2. Pulse exactly one of ``core_clk``, ``lclk`` and ``hclk`` once, and hold the
-   other two low. At ss the ``hclk`` flip-flops see the edge 0.90 to 1.10 ns
-   after the pin, the ``lclk`` flip-flops 1.74 to 2.20 ns and the ``core_clk``
-   flip-flops 2.48 to 2.80 ns after it (flow's final clock report of the
-   layout of commit 47b3d0e). Two domains captured on one edge would
+   other two low. At ss the ``hclk`` flip-flops see the edge 0.89 to 1.10 ns
+   after the pin, the ``lclk`` flip-flops 1.82 to 2.22 ns and the ``core_clk``
+   flip-flops 2.47 to 2.81 ns after it (flow's final clock report of the
+   layout of commit 4c5d4f6). Two domains captured on one edge would
    therefore break hold at the first stage of the synchronizers between them.
    The capture constraints bound each crossing from the launching domain's
    registers by a maximum delay of 12 ns and check no hold on it, for this
@@ -716,12 +719,12 @@ and line-ready status) changes in a cycle that pulses its own domain, and the
 other domain first samples it in its own capture cycle, a tester cycle later,
 so it is not bounded as a crossing.
 
-In the sign-off run of the layout of commit 47b3d0e, sign-off's timing
-found the capture mode with a worst setup slack of +1.974 ns at ss (a bounded
+In the sign-off run of the layout of commit 4c5d4f6, sign-off's timing
+found the capture mode with a worst setup slack of +2.160 ns at ss (a bounded
 crossing from ``u_lane.late_slots`` on ``lclk`` into ``u_pacer.end_slot`` on
-``core_clk``), a worst hold slack of +0.113 ns at ff (``u_lane.stage_data[27]``
+``core_clk``), a worst hold slack of +0.112 ns at ff (``u_lane.stage_data[27]``
 into the scan input of ``u_lane.stage_data[21]``) and a worst removal slack
-of +0.188 ns at ff (``hresetn`` at its synchronizer). The shift mode has the
+of +0.295 ns at ff (``hresetn`` at its synchronizer). The shift mode has the
 same worst setup and hold. No test patterns are delivered with the block.
 
 Spare cells
@@ -741,7 +744,7 @@ synchronized reset on RESET_B, and sits on a chain of its domain. Only D is
 tied low, on the cluster's ``_flop_lo`` net. A spare flip-flop that a change
 puts to use is therefore timed, reset and tested by scan like any other
 register, and the change rewires D and Q only. The spare table of the layout
-of commit 47b3d0e gives these counts:
+of commit 4c5d4f6 gives these counts:
 
 ========== ======== ========== ====== ==========
 Domain     Clock    Clusters   Chains Flip-flops
@@ -822,15 +825,15 @@ The specification limits the static IR drop to 3% per rail, taking 3 mW for
 each SRAM. The limit covers the whole path from the chip's supply to the
 block's cells, because the chip's drop and the block's drop add. The block's
 share is its own measured drop with the supplies held at the met5 pins.
-Sign-off of the layout of commit 47b3d0e found 0.0385% on ``VDD`` (0.69 mV)
+Sign-off of the layout of commit 4c5d4f6 found 0.0385% on ``VDD`` (0.69 mV)
 and 0.028% on ``VSS`` (0.51 mV), which leaves 2.961% on ``VDD`` and 2.972% on
 ``VSS`` for the chip. The block's analysis held each of the 32 ``VDD`` and
 34 ``VSS`` pin shapes at the supply over its whole length, so you must count
 in the chip's share the drop along the 3.55 mm straps from the points where
 you feed them.
 
-Sign-off's power group on the layout of commit 47b3d0e estimated the power at
-69.47 mW at tt in the workload run, against the goal of 85 mW. Of it, 33.4 mW
+Sign-off's power group on the layout of commit 4c5d4f6 estimated the power at
+70.62 mW at tt in the workload run, against the goal of 85 mW. Of it, 33.4 mW
 is in the nine SRAMs (27 mW of it the 3 mW that the limits add to each). On
 the layout of commit f61af43, which drew 69.97 mW, 13.08 mW was in the clock
 trees, with the tree cells taken by their names
@@ -838,8 +841,8 @@ trees, with the tree cells taken by their names
 was in its trees (release notes, Release 2.0). The power follows the traffic:
 an SRAM port's clock pin costs 2.30 mW (512x32) or 1.56 mW (8x1024) at full
 select and nothing when idle, so a workload that selects the ports more often
-draws more, about 2.2 mW more at full line load. The 44,671 decap cells hold
-about 2.11 nF between the rails in alternate rows of the logic band
+draws more, about 2.2 mW more at full line load. The 44,387 decap cells hold
+about 2.10 nF between the rails in alternate rows of the logic band
 (specification, Decoupling capacitance). The kit's Liberty gives them almost
 no leakage (0.14 uW in all at tt), so the figure does not include the leakage
 of their gate oxide. The IR-drop analysis takes 3 mW for each SRAM, as the
@@ -899,15 +902,15 @@ are those of the floorplan table under Keep-outs.
 ====== ========== ========== ========== ==========
 Macro  Latest, ss Latest, ff Slack, ss  Slack, ff
 ====== ========== ========== ========== ==========
-P0           1.99       4.07      +0.94      +3.02
-P1           2.38       4.24      +1.36      +3.22
-P2           2.25       4.17      +1.24      +3.15
-P3           2.21       4.15      +1.13      +3.07
-P4           1.98       4.08      +0.95      +3.06
-P5           2.32       4.18      +1.29      +3.14
-L0           2.73       4.38      +1.80      +3.44
-L1           2.24       4.22      +1.26      +3.25
-D            2.21       4.14      +1.15      +3.09
+P0           2.25       4.13      +1.19      +3.09
+P1           2.21       4.18      +1.16      +3.15
+P2           2.23       4.15      +1.21      +3.14
+P3           2.36       4.12      +1.32      +3.08
+P4           1.78       4.02      +0.71      +2.96
+P5           2.23       4.13      +1.26      +3.16
+L0           2.61       4.39      +1.67      +3.42
+L1           2.76       4.40      +1.83      +3.46
+D            2.17       4.10      +1.15      +3.09
 ====== ========== ========== ========== ==========
 
 The second table gives the setup and hold times that the block leaves each
@@ -918,28 +921,28 @@ characterized view whose setup and hold times stay within these is met.
 ====== ==== ========== ========= ========== =========
 Macro  Port Setup, ss  Hold, ss  Setup, ff  Hold, ff
 ====== ==== ========== ========= ========== =========
-P0     0         6.45      1.24       9.88      0.41
-P0     1         7.26      1.46      10.21      0.49
-P1     0         6.37      1.28       9.84      0.43
-P1     1         7.81      1.16      10.31      0.36
-P2     0         6.12      1.41       9.90      0.49
-P2     1         7.13      1.60      10.02      0.49
-P3     0         5.94      1.98       9.72      0.69
-P3     1         6.55      1.67       9.87      0.53
-P4     0         5.09      1.34       9.40      0.46
-P4     1         7.67      1.10      10.24      0.40
-P5     0         6.61      1.45       9.88      0.52
-P5     1         6.78      1.63      10.05      0.52
-L0     0         3.10      1.43       9.05      0.45
-L0     1         3.21      1.83       9.11      0.56
-L1     0         2.76      1.62       8.93      0.56
-L1     1         2.35      1.93       8.80      0.63
-D      0         2.36      1.71       8.91      0.56
-D      1         2.90      1.56       8.89      0.50
+P0     0         6.98      1.64      10.07      0.56
+P0     1         7.14      1.52      10.17      0.51
+P1     0         7.51      1.49      10.14      0.49
+P1     1         8.31      1.18      10.44      0.38
+P2     0         5.25      1.41       9.46      0.50
+P2     1         6.45      1.49       9.82      0.48
+P3     0         5.18      1.81       9.44      0.63
+P3     1         6.32      1.56       9.77      0.49
+P4     0         6.45      1.52       9.79      0.50
+P4     1         8.45      1.45      10.55      0.50
+P5     0         5.34      1.33       9.49      0.47
+P5     1         7.57      1.59      10.14      0.51
+L0     0         3.90      1.30       9.29      0.41
+L0     1         3.87      1.80       9.23      0.58
+L1     0         4.12      1.38       9.27      0.48
+L1     1         3.04      1.85       8.98      0.62
+D      0         2.74      1.61       8.99      0.51
+D      1         2.89      1.46       8.88      0.47
 ====== ==== ========== ========= ========== =========
 
 Both tables come from ``make sram-paths`` on sign-off's extraction of the
-layout of commit 47b3d0e, in the functional mode, and are written into this
+layout of commit 4c5d4f6, in the functional mode, and are written into this
 section by ``scripts/sram_budget_tables.py``. Each macro pin is clocked
 through its clock gate, so the times are measured at the macro's own clock
 pin, after the gate. Other SRAM figures of
@@ -955,13 +958,13 @@ that layout:
      - 33.4 mW at tt, sign-off's power group, with 3 mW a macro from the limits
 
 The worst slacks of the design do not pass through an SRAM. In sign-off's
-slack group on the layout of commit 47b3d0e the worst functional setup is a
-lane output (``tx_ctl[2]``, +0.204 ns at ss). The worst register-to-register
+slack group on the layout of commit 4c5d4f6 the worst functional setup is a
+lane output (``tx_ctl[2]``, +0.199 ns at ss). The worst register-to-register
 setup is in the ingress writer's credit state
 (``u_ingress.u_state.release_flow[1]`` to
-``u_ingress.u_state.g_flow[0].claims_q[9]``, +0.413 ns at ss), and the worst
+``u_ingress.u_state.g_flow[0].claims_q[9]``, +0.682 ns at ss), and the worst
 hold is at the scan input of a lane register (``u_lane.stage_data[27]`` to
-``u_lane.stage_data[21]``, +0.113 ns at ff). The worst slacks of shift and
+``u_lane.stage_data[21]``, +0.112 ns at ff). The worst slacks of shift and
 capture are given under Scan and test mode.
 
 The 64-flow derivative
@@ -973,11 +976,11 @@ module, clocks, modes, constraints, port budgets, macros and frozen pin
 order, so the sections above apply to it but for the figures here. Its views
 are built by ``make CONFIG=osm_top_64 handoff`` into
 ``build/osm_top_64/handoff`` under the same names. The figures are of the
-layout that the flow builds at commit 47b3d0e, unless a figure names another
+layout that the flow builds at commit 4c5d4f6, unless a figure names another
 commit, and name the run that made them: sign-off of that layout, the flow's
 final reports and the own checks of ``make CONFIG=osm_top_64 own-checks``.
 The views of that layout pass their own check (``make CONFIG=osm_top_64
-handoff``, run record Release 3.1).
+handoff``, run record Release 3.2).
 ``osm_top_64`` is not signed off. Its sign-off passes every check of the
 layout, timing, decks and clocks, but four runs of the testbench miss
 at 64 flows on checks built for 32 flows, and the checks that need them
@@ -991,7 +994,7 @@ Outline and pins
 The die is 3,746.24 by 1,874.08 um (7,020,753 um2), 2:1 with its long side
 south. The rows start 10.12 um inside the west and east edges and 5.44 um
 inside the south and north edges, as in ``osm_top``, which gives a core of
-3,726.00 by 1,863.20 um at 44.89% utilization (own utilization check).
+3,726.00 by 1,863.20 um at 44.96% utilization (own utilization check).
 
 All 200 signal pins are on met2 on the south edge, in the frozen order west
 to east, with the shapes, bit order and pitches of ``osm_top``.
@@ -1067,8 +1070,8 @@ Clocks and lanes
 
 The clocks, their targets and the constraints are those of ``osm_top``. The
 trees are built from the same plan with the derivative's own settings
-(specification, section Clock trees), from clock cells only: 1,594 tree
-cells, among them 1,100 ``clkbuf_16``, 48 pairs of ``clkinv_4`` and
+(specification, section Clock trees), from clock cells only: 1,652 tree
+cells, among them 1,145 ``clkbuf_16``, 51 pairs of ``clkinv_4`` and
 ``clkinv_16`` and 119 clock gates. The figures come from the own clock tree
 check and lane table on extracted wires, with maximum RC at ss and minimum RC
 at ff, and count every sink, the 92 spare flip-flops and the 18 SRAM clock
@@ -1086,45 +1089,44 @@ pins among them.
    * - ``core_clk``
      - 11,176
      - skew 0.6 ns, insertion 3.2 ns
-     - 0.415, 3.154 ns
-     - 0.153, 1.174 ns
+     - 0.460, 3.174 ns
+     - 0.188, 1.182 ns
    * - ``lclk``
      - 160
      - skew 0.5 ns, insertion 2.7 ns
-     - 0.148, 2.268 ns
-     - 0.089, 0.886 ns
+     - 0.241, 2.293 ns
+     - 0.106, 0.896 ns
    * - ``hclk``
      - 91
      - none stated
-     - 0.437, 1.592 ns
-     - 0.174, 0.614 ns
+     - 0.434, 1.590 ns
+     - 0.173, 0.613 ns
    * - ``tx_fclk[3:0]``
      - 4 ports
      - within 1.5 ns of one another
-     - 0.098 ns apart
-     - 0.034 ns apart
+     - 0.089 ns apart
+     - 0.035 ns apart
 
-At the pins each lane's data and control change -0.174 to -0.090 ns from the
-rising edge of its ``tx_fclk`` at ss and -0.078 to -0.068 ns at ff, inside
+At the pins each lane's data and control change -0.197 to -0.100 ns from the
+rising edge of its ``tx_fclk`` at ss and -0.086 to -0.070 ns at ff, inside
 the window of +-0.6 ns. In the flow's final timing the worst lane output
-slack is +0.197 ns setup and +0.266 ns hold at ss, and +0.246 ns and
-+0.433 ns at ff. The lane table of ``build/osm_top_64/signoff_own`` lists each
+slack is +0.207 ns setup and +0.241 ns hold at ss, and +0.249 ns and
++0.426 ns at ff. The lane table of ``build/osm_top_64/signoff_own`` lists each
 lane. ``doc/lane_table.rst`` stays ``osm_top``'s.
 
-In sign-off's timing the worst slacks of the derivative are +0.196 ns setup
-(``tx_data[8]``) and +0.271 ns hold (``tx_ctl[1]``) at ss in ``func``, and at
-ff +0.106 ns hold (a FIFO word register's scan input) and +0.102 ns removal
+In sign-off's timing the worst slacks of the derivative are +0.205 ns setup
+(``tx_ctl[3]``) and +0.247 ns hold (``tx_ctl[1]``) at ss in ``func``, and at
+ff +0.109 ns hold (a FIFO word register's scan input) and +0.108 ns removal
 (``u_ahb.size_q[0]``, whose reset comes from ``u_fab_rst.sync``). ``shift``
-and ``capture`` keep +2.566 ns of setup at ss. Sign-off found a skew at the
-port registers of at most 0.100 ns on ``core_clk``, 0.060 ns on ``lclk`` and
-0.215 ns on ``hclk`` at ss, against its limits of 0.5, 0.5 and 0.6 ns, and
-127 ps at the clock pins at tt (limit 150 ps).
+and ``capture`` keep +2.101 ns of setup at ss. Sign-off found a skew at the
+port registers of at most 0.102 ns on ``core_clk``, 0.128 ns on ``lclk`` and
+0.210 ns on ``hclk`` at ss, against its limits of 0.5, 0.5 and 0.6 ns, and
+122 ps at the clock pins at tt (limit 150 ps).
 
 The own clock slew check on sign-off's extraction finds the worst tree pin at
-0.259 ns at ss, 0.159 ns at tt and 0.114 ns at ff in each mode. At ss 52 of
-the 14,183 ``core_clk`` tree pins exceed the 0.22 ns limit, by at most
-0.039 ns, so the limit is not met there. It is a listed miss of the own
-checks.
+0.2136 ns at ss, 0.1302 ns at tt and 0.1007 ns at ff in each mode. No pin
+of any tree exceeds the 0.22 ns limit, the 14,287 ``core_clk`` tree pins
+among them.
 
 The mean register arrivals, late with derates, in the flow's final clock
 reports, against which the client bus and the AHB-Lite port are budgeted:
@@ -1132,21 +1134,21 @@ reports, against which the client bus and the AHB-Lite port are budgeted:
 ========== ======== ========
 Clock      ss       ff
 ========== ======== ========
-core_clk   2.950 ns 1.090 ns
-lclk       2.227 ns 0.852 ns
+core_clk   2.930 ns 1.083 ns
+lclk       2.192 ns 0.839 ns
 hclk       1.475 ns 0.561 ns
 ========== ======== ========
 
-At ss a client input may therefore change no earlier than 2.950 ns after the
-``core_clk`` edge at the pin, and must arrive no later than 2.950 + 4.8 =
-7.750 ns after it.
+At ss a client input may therefore change no earlier than 2.930 ns after the
+``core_clk`` edge at the pin, and must arrive no later than 2.930 + 4.8 =
+7.730 ns after it.
 
 The framer margins follow from the derivation under Framer capture above,
 with D from ``make CONFIG=osm_top_64 duty-cycle`` on the derivative's layout,
 with extracted wires, maximum RC at ss and minimum RC at ff. Times are in ns
 after the rising edge of ``tx_fclk[i]`` at its pin, and D again includes the
 share of the ``lclk`` port's input driver (0.012 ns at ss, 0.005 ns at ff).
-The SRAM clock pins lose 0.035 to 0.150 ns of their high phase at ss.
+The SRAM clock pins lose 0.040 to 0.152 ns of their high phase at ss.
 
 .. list-table::
    :header-rows: 1
@@ -1161,60 +1163,60 @@ The SRAM clock pins lose 0.035 to 0.150 ns of their high phase at ss.
      - Hold margin
    * - 0
      - ss
-     - -0.090
-     - 5.670
-     - 5.454
-     - 6.950
-     - 5.300
+     - -0.088
+     - 5.672
+     - 5.456
+     - 6.952
+     - 5.298
    * - 1
      - ss
-     - -0.109
-     - 5.651
-     - 5.435
-     - 6.931
-     - 5.319
+     - -0.097
+     - 5.663
+     - 5.447
+     - 6.943
+     - 5.307
    * - 2
      - ss
-     - -0.109
-     - 5.651
-     - 5.435
-     - 6.931
-     - 5.319
+     - -0.097
+     - 5.663
+     - 5.447
+     - 6.943
+     - 5.307
    * - 3
      - ss
-     - -0.103
-     - 5.657
-     - 5.441
-     - 6.937
-     - 5.313
+     - -0.094
+     - 5.666
+     - 5.450
+     - 6.946
+     - 5.304
    * - 0
      - ff
-     - -0.024
-     - 5.736
-     - 5.520
-     - 7.016
-     - 5.234
+     - -0.026
+     - 5.734
+     - 5.518
+     - 7.014
+     - 5.236
    * - 1
      - ff
-     - -0.031
-     - 5.729
-     - 5.513
-     - 7.009
-     - 5.241
+     - -0.027
+     - 5.733
+     - 5.517
+     - 7.013
+     - 5.237
    * - 2
      - ff
-     - -0.031
-     - 5.729
-     - 5.513
-     - 7.009
-     - 5.241
+     - -0.027
+     - 5.733
+     - 5.517
+     - 7.013
+     - 5.237
    * - 3
      - ff
-     - -0.030
-     - 5.730
-     - 5.514
-     - 7.010
-     - 5.240
+     - -0.027
+     - 5.733
+     - 5.517
+     - 7.013
+     - 5.237
 
 Power
 ~~~~~
@@ -1235,7 +1237,7 @@ for the derivative. The specification estimates the power per class from
 against the 85 mW goal: 33.43 mW in the SRAMs, 21.80 mW in the flip-flops,
 19.76 mW in the clock trees and gates and 9.46 mW in other logic. The block's
 share of the 3% IR drop limit is therefore not measured, and the chip's share
-cannot yet be set from it. The 46,271 decap cells hold about 2.18 nF between
+cannot yet be set from it. The 46,193 decap cells hold about 2.17 nF between
 the rails (flow's decap report).
 
 Scan, spares and test
@@ -1261,13 +1263,11 @@ Beside the known limits below, which hold for both configurations:
 - Four runs of the testbench fail at 64 flows on checks built for 32
   flows, and stand in the list of open items (release notes, Release 3.0).
   The release run of ``osm_top_64`` cannot pass while they stand.
-- At ss 52 ``core_clk`` tree pins exceed the clock-path limit of 0.22 ns
-  by at most 0.039 ns on sign-off's extraction.
 - Power and IR drop are not measured, so the IR drop share between the
   block and the chip is open.
-- On the layout of commit 47b3d0e the worst SRAM read keeps +0.85 ns of
+- On the layout of commit 4c5d4f6 the worst SRAM read keeps +0.33 ns of
   setup at ss (link table L0, port 1), on the typical view with its derates
-  (``make CONFIG=osm_top_64 sram-paths``). ``osm_top`` keeps +0.94 ns. The
+  (``make CONFIG=osm_top_64 sram-paths``). ``osm_top`` keeps +0.71 ns. The
   access budget tables above are ``osm_top``'s.
 
 Known limits
@@ -1292,8 +1292,8 @@ These points are open in this release. None of them fails a sign-off check.
 - After a cut period the rate controller keeps the demand of the discarded
   pass for one pass (specification, section Period catch-up). No run starts a
   flow before the rate pass of a cut first period after a core reset.
-- Sign-off of the layout of commit 47b3d0e found no DRC violation of 236
-  rules and a clean LVS (477,439 instances, 39,325 nets and 200 ports
+- Sign-off of the layout of commit 4c5d4f6 found no DRC violation of 236
+  rules and a clean LVS (477,594 instances, 40,189 nets and 200 ports
   compared),
   but its DRC did not check density and its LVS treated the SRAMs as black
   boxes, so the chip's density check must cover the block.
@@ -1309,9 +1309,6 @@ These points are open in this release. None of them fails a sign-off check.
 - No scan test patterns are delivered with the capture mode (section Scan and
   test mode).
 - The IR drop was not analysed with the SRAMs at their estimated power.
-- At ss 9 ``core_clk`` tree pins of ``osm_top`` exceed the clock-path limit
-  of 0.22 ns by at most 0.008 ns on sign-off's extraction (section Clocks).
-  It is a listed miss of the own checks.
 - The framer's margins at the falling edge of ``tx_fclk`` hold only while
   ``lclk`` keeps the duty cycle of 45% to 55% at the block's pin (section
   Framer capture).

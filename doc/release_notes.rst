@@ -1,13 +1,112 @@
 Cuxhaven-OSM release notes
 ==========================
 
+Release 3.2
+-----------
+
+Release 3.2 builds the clock trees of both configurations again so that
+every tree pin meets the clock-path transition limit of 0.22 ns at ss, tt
+and ff in every mode, which release 3.1 missed at ss on both. The RTL, the
+testbench, the constraints, the floorplan and the placement are those of
+release 3.1, and the layouts differ from the clock tree stage on. ``osm_top``
+is signed off on its new layout, and ``osm_top_64`` stays open on the rows
+of ``tb/pending`` as in release 3.0 (run record Release 3.2).
+
+What changed
+~~~~~~~~~~~~
+
+- The clock plan bounds every net by its load once the plan is placed. Each
+  net that a planned buffer or pair drives is timed on placement wires at ss,
+  and one whose slowest pin reads over 0.18 ns gets a twin of its driver, fed
+  from the same net, that takes half of its loads by region, where the
+  feeding net has room for one more input; otherwise the planned buffers
+  among its loads move towards its driver (specification, section Clock
+  trees). The trees of release 3.1 had nets whose loads placement had spread,
+  such as a band branch of ``osm_top`` whose net grew to 480 um and the
+  credit-state gates of ``osm_top_64`` whose twenty registers lay up to
+  480 um apart, and a channel spine segment with no margin for a few percent
+  more coupling. The bound split 29 nets of ``osm_top``'s trees and 48 of
+  ``osm_top_64``'s and moved 77 buffers of the latter's pacer trees.
+- ``make signoff`` calls a configuration signed off only where sign-off says
+  SIGNOFF PASS, no own check failed or is a listed miss, and every step ended
+  with exit 0. Otherwise it prints the reasons and ends with exit 1.
+- The own checks no longer list the clock-path transition as a miss of
+  either configuration.
+
+The two configurations
+~~~~~~~~~~~~~~~~~~~~~~
+
+Cells per unit are those of release 3.1, from the same synthesis. The other
+figures are of the layouts of commit 4c5d4f6, from their sign-off and own
+checks (run record Release 3.2). Timing is sign-off's worst slack over every
+path, on its extraction, in ns; hold includes the output hold.
+
+============================================ ======================== ========================
+Figure                                       ``osm_top``              ``osm_top_64``
+============================================ ======================== ========================
+Synthesized cells in all                     31,910                   51,108
+Standard and spare cells, routed             37,955 and 468           59,425 and 598
+Die area (goal), mm2                         6.382 (6.39)             7.021 (7.2)
+Utilization                                  45.39%                   44.96%
+func setup, ss / tt / ff                     +0.199 / +0.247 / +0.246 +0.205 / +0.250 / +0.248
+func hold, ss / tt / ff                      +0.261 / +0.235 / +0.112 +0.247 / +0.209 / +0.109
+func removal at ff                           +0.122                   +0.108
+shift and capture setup, ss                  +2.160                   +2.101
+shift and capture hold, ss / tt / ff         +0.544 / +0.235 / +0.112 +0.478 / +0.209 / +0.109
+Worst SRAM read setup at ss                  +0.71                    +0.33
+``core_clk`` skew, insertion at ss           0.340, 2.814             0.460, 3.174
+``core_clk`` skew, insertion at ff           0.150, 1.060             0.188, 1.182
+``lclk`` skew, insertion at ss               0.399, 2.215             0.241, 2.293
+``lclk`` skew, insertion at ff               0.185, 0.862             0.106, 0.896
+Tree cells                                   1,041                    1,652
+Worst clock-path transition, ss / tt / ff    0.2015 / 0.1238 / 0.0945 0.2136 / 0.1302 / 0.1007
+Lanes at ss                                  -0.181 to -0.090         -0.197 to -0.100
+Lanes at ff                                  -0.080 to -0.067         -0.086 to -0.070
+``tx_fclk`` spread, ss and ff                0.028, 0.009             0.089, 0.035
+Power at tt in the workload run (goal 85)    70.62 mW                 not measured
+============================================ ======================== ========================
+
+Against release 3.1 the trees of ``osm_top`` have 51 more cells and those of
+``osm_top_64`` 58 more. The trees' skew grew from 0.318 to 0.340 ns
+(``osm_top``) and from 0.415 to 0.460 ns (``osm_top_64``) at ss, within the
+0.6 ns target, and the derivative's insertion from 3.154 to 3.174 ns, under
+its 3.2 ns target. Setup repair after the trees used more drive on the data
+paths, so ``osm_top``'s cell area grew by 2.2% and its power by 1.6%.
+
+Open items of release 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The open items of release 3.1 stay open but for the clock-path transition,
+which both configurations now meet. ``osm_top_64`` stays open on the rows of
+``tb/pending`` and on the buffer manager covers of ``pacer_spread`` (a listed
+miss of the own checks), as in release 3.0. Its smallest margins are now the
+``core_clk`` insertion at ss (3.174 ns against the 3.2 ns target) and the
+read setup of link table L0 at ss (+0.33 ns). The tree nets that the load
+bound cannot split, the port's and the root pairs' nets and the pacer gates'
+outputs, have no bound but the plan's reach, and the bound's calibration is
+taken from the release 3.1 layouts alone.
+
+Rebuilding release 3.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.2 is the commit at which the release run of ``osm_top``
+(``signoff run signoff/osm_top.toml --release``) ends in SIGNOFF PASS with
+nothing open (run record Release 3.2). It is rebuilt in a clean clone at
+that commit by ``make signoff``, which builds each configuration from the
+RTL to GDS, runs its whole sign-off, the own checks and the SRAM path
+report, and gives its verdict. ``make handoff`` and ``make
+CONFIG=osm_top_64 handoff`` build the hand-off views.
+
 Release 3.1
 -----------
 
 Release 3.1 mends three defects of the shared RTL and lays out both
-configurations again from synthesis. ``osm_top`` is signed off on its new
-layout, and ``osm_top_64`` stays open on the rows of ``tb/pending`` as in
-release 3.0 (run record Release 3.1). The function is that of release 3.0
+configurations again from synthesis. Neither configuration is signed off at
+release 3.1: sign-off gave ``osm_top`` SIGNOFF PASS, but its own clock slew
+check found 9 tree pins over the 0.22 ns clock-path limit at ss, and
+``osm_top_64`` stays open on the rows of ``tb/pending`` as in release 3.0,
+with 52 tree pins over that limit (run record Release 3.1). Release 3.2
+meets the limit on both. The function is that of release 3.0
 but for the three repairs.
 
 What changed

@@ -1944,6 +1944,23 @@ layout). The plan therefore bounds each net by length, with limits that the
   to.
 - A gate whose registers are reached through branches is balanced by its
   branches only, so that the gate and its branches are never both padded.
+- Every net is bounded by its load once the plan is placed, because where
+  placement spreads a group's sinks its net can carry more wire than its
+  driver takes within the limit. Each net that a planned buffer or pair
+  drives is timed on placement wires at ss, and one whose slowest pin reads
+  over 0.18 ns is split: a twin of its driver, fed from the same net and so
+  at the same depth, takes half of its loads by region. A twin is added only
+  where the feeding net reads at least 0.03 ns under the bound or can itself
+  be split; where it cannot, the planned buffers among the net's loads move
+  a quarter of the way towards its driver, as does the single load of a net
+  that has one. The rounds repeat until no net is over the bound, at most
+  eight times. On the release 3.1 layouts sign-off's extraction read up to
+  0.03 ns more than this estimate on such nets, so the bound stands that far
+  under the 0.22 ns limit. The nets that stay over it are the ``core_clk``
+  port, the root pairs' nets, which the port feeds, and in ``osm_top_64``
+  the pacer's gates and nets below them, whose gates have no room for
+  another input; on sign-off's extraction they read under the limit
+  (section Tree figures).
 
 ``osm_top_64`` also sets these values of the plan (``flow/config/osm_top_64.tcl``):
 
@@ -1962,13 +1979,10 @@ Spine segment                       700 um       600 um         The channel spin
 Small gates on one gates pair       16           24             Fewer pairs on the west side's gate feed
 =================================== ============ ============== ==============================================
 
-With these values the 64-flow tree of the layout of commit 6b58798 read at
-most 0.222 ns at ss on the flow's extraction, with an insertion of 3.018 ns
-and 0.368 ns of skew over every ``core_clk`` sink (run record Release 3.0
-layout). On the layout of commit 47b3d0e the own clock-tree check reads an
-insertion of 3.154 ns and 0.415 ns of skew at ss, and 52 tree pins exceed
-0.22 ns at ss on sign-off's extraction, a listed miss (run record Release
-3.1).
+With these values, on the layout of commit 4c5d4f6, the own clock-tree check
+reads an insertion of 3.174 ns and 0.460 ns of skew at ss over every
+``core_clk`` sink, and no tree pin exceeds 0.22 ns at ss on sign-off's
+extraction (run record Release 3.2).
 
 ``lclk`` and ``hclk``
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1984,26 +1998,29 @@ pin that drives taps for its leaves and its two gates.
 Tree figures
 ~~~~~~~~~~~~
 
-On the layout of ``osm_top`` of commit 47b3d0e, the own clock-tree check
+On the layout of ``osm_top`` of commit 4c5d4f6, the own clock-tree check
 measures the trees on extracted wires with derates, over every sink:
 
 ========= ====== ========= ============ ============ ============ =====================
 Clock     Sinks  Corner    Earliest, ns Latest, ns   Skew, ns     Target (skew, insertion)
 ========= ====== ========= ============ ============ ============ =====================
-core_clk  7,425  ss        2.477        2.795        0.318        0.6, 3.2
-core_clk  7,425  ff        0.906        1.045        0.139        0.6, 3.2
-lclk      160    ss        1.738        2.199        0.461        0.5, 2.7
-lclk      160    ff        0.641        0.855        0.214        0.5, 2.7
+core_clk  7,425  ss        2.474        2.814        0.340        0.6, 3.2
+core_clk  7,425  ff        0.911        1.060        0.150        0.6, 3.2
+lclk      160    ss        1.816        2.215        0.399        0.5, 2.7
+lclk      160    ff        0.677        0.862        0.185        0.5, 2.7
 ========= ====== ========= ============ ============ ============ =====================
 
 The ``core_clk`` sinks are 7,407 registers, 64 of them spare flip-flops, and
 the 18 SRAM clock pins, and ``lclk`` has 160 registers, 4 of them spares.
-The four ``tx_fclk`` ports arrive within 0.019 ns of one another at ss and
-0.006 ns at ff. The trees hold 990 cells, all of them clock cells: 662
-``clkbuf_16``, 37 pairs of ``clkinv_4`` and ``clkinv_16``, 87 clock gates, 75
+The four ``tx_fclk`` ports arrive within 0.028 ns of one another at ss and
+0.009 ns at ff. The trees hold 1,041 cells, all of them clock cells: 680
+``clkbuf_16``, 48 pairs of ``clkinv_4`` and ``clkinv_16``, 87 clock gates, 92
 clock delay cells (the lanes' eight forwarding and drive cells among them),
-83 ``clkbuf_2`` pads, 5 ``clkbuf_8`` lane and framer leaves and the 4
-``clkbuf_4`` port buffers of ``tx_fclk``. On the layout of commit f61af43 the
+77 ``clkbuf_2`` pads, 5 ``clkbuf_8`` lane and framer leaves and the 4
+``clkbuf_4`` port buffers of ``tx_fclk``. On sign-off's extraction the
+slowest tree pin reads 0.2015 ns at ss, 0.1238 ns at tt and 0.0945 ns at ff
+against the 0.22 ns limit (``make clock-slew``), and the 64-flow tree's
+0.2136, 0.1302 and 0.1007 ns. On the layout of commit f61af43 the
 planned stages arrived at ss as follows (flow's extraction with maximum RC,
 rising edge, derated):
 
@@ -2080,12 +2097,11 @@ cells and sink clock pins) at ss, tt and ff in every mode, with sign-off's
 parasitics where they are newer than the layout, and fails where one is over
 the mode's limit.
 
-On the layout of ``osm_top`` of commit 47b3d0e, with sign-off's parasitics,
-the largest clock-path transition is 0.228 ns at ss (the input of
-``clk_spine_channel_east_1_0``, a pair of the channel spine), 0.140 ns at tt
-and 0.103 ns at ff, in every mode. At ss 9 of the 9,260 ``core_clk`` tree
-pins exceed the limit, so the limit is not met there. It is a listed miss of
-the own checks.
+On the layout of ``osm_top`` of commit 4c5d4f6, with sign-off's parasitics,
+the largest clock-path transition is 0.2015 ns at ss (the input of
+``clk_trunk_band_west_0``, the west side's centre pair, at the end of the
+root pair's net), 0.1238 ns at tt and 0.0945 ns at ff, in every mode, so no
+tree pin exceeds the limit (run record Release 3.2).
 
 Duty cycle
 ~~~~~~~~~~

@@ -335,9 +335,39 @@ in the records.
      - 0
      - 44.89% utilization; 24 checks passed, the open ones on ``tb/pending``; own checks 15 passed and 2 listed (clock slew at ss, 52 pins)
      - b601377, SIGNOFF OPEN in 57 min 8 s
+   * - release_3_2 layouts (both), clock trees bounded by load
+     - routed, extracted, partial sign-off
+     - +0.199 (``osm_top``), +0.205 (``osm_top_64``), sign-off
+     - 0.00
+     - +0.112, +0.108 (ff)
+     - 0
+     - 0
+     - 45.39% and 44.96% utilization; 29 and 48 twin drivers; worst clock-path transition 0.2015 and 0.2136 ns at ss, no tree pin over 0.22 ns
+     - 4c5d4f6 to d7e21b3 (same DEFs)
+   * - release_3_2_clean, ``osm_top``
+     - make signoff, clean clone
+     - +0.199 (sign-off)
+     - 0.00
+     - +0.112 (ff)
+     - 0
+     - 0
+     - 45.39% utilization, 70.62 mW, 31 checks passed, own checks 17 passed, none listed
+     - d7e21b3, SIGNOFF PASS and "signed off" in 34 min 45 s
+   * - release_3_2_clean, ``osm_top_64``
+     - make signoff, clean clone
+     - +0.205 (sign-off)
+     - 0.00
+     - +0.108 (ff, removal)
+     - 0
+     - 0
+     - 44.96% utilization; 24 checks passed, the open ones on ``tb/pending``; own checks 16 passed and 1 listed (buffer manager covers of ``pacer_spread``)
+     - d7e21b3, SIGNOFF OPEN in 36 min 1 s, not signed off
 
 Records:
 
+- ``release_3_2.rst``: the clock slew misses of release 3.1, the load bound
+  of the clock plan, both new layouts, their partial and whole sign-offs and
+  what stays open.
 - ``release_3_1.rst``: the three RTL repairs and their tests, the
   testbench's power-up, both layouts of the repaired RTL, their partial and
   whole sign-offs, own checks and what stays open.

@@ -4,8 +4,10 @@ Release 3.1: three RTL repairs and both layouts rebuilt
 Three defects of the shared RTL were mended in ``osm_ingress_rx`` and
 ``osm_ahb_slave`` (commit 755ae14), each with a test that fails on the RTL
 before the repair and passes after it at 32 and 64 flows. Both configurations
-were then laid out again by the scripted flow from synthesis, and each was
-signed off by ``make signoff`` in a clean clone. This record covers the
+were then laid out again by the scripted flow from synthesis, and each went
+through ``make signoff`` in a clean clone. Neither is signed off: the own
+clock slew check of ``osm_top`` is a listed miss at ss, and ``osm_top_64``
+ended in SIGNOFF OPEN. This record covers the
 defects and their tests, a fault of the testbench's power-up that the new
 tests brought to light, the layouts, the sign-off runs and what stays open.
 
