@@ -89,8 +89,8 @@ taken from the release 3.1 layouts alone.
 Rebuilding release 3.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.2 is the commit at which the release run of ``osm_top``
-(``signoff run signoff/osm_top.toml --release``) ends in SIGNOFF PASS with
+Release 3.2 is commit ec40344, where the release run of ``osm_top``
+(``signoff run signoff/osm_top.toml --release``) ended in SIGNOFF PASS with
 nothing open (run record Release 3.2). It is rebuilt in a clean clone at
 that commit by ``make signoff``, which builds each configuration from the
 RTL to GDS, runs its whole sign-off, the own checks and the SRAM path

@@ -352,7 +352,7 @@ in the records.
      - 0
      - 0
      - 45.39% utilization, 70.62 mW, 31 checks passed, own checks 17 passed, none listed
-     - d7e21b3, SIGNOFF PASS and "signed off" in 34 min 45 s
+     - d7e21b3, SIGNOFF PASS and "signed off" in 34 min 45 s; release run at ec40344 SIGNOFF PASS
    * - release_3_2_clean, ``osm_top_64``
      - make signoff, clean clone
      - +0.205 (sign-off)

@@ -236,6 +236,24 @@ CONFIG=osm_top_64 handoff`` in the working build and pass their check. The
 lane table, the spare table, the SRAM access budget tables and the layout
 pictures were regenerated from the same layouts.
 
+The release run ``signoff run signoff/osm_top.toml --release -j 8 --out
+build/signoff/release`` then ran in the clone of ``osm_top``'s sign-off,
+brought to commit ec40344, which changes only documents and records, on the
+same build. It ended with exit 0 in 21 min 51 s::
+
+    PASS  drc          3 of 3 items passed, 1224 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 81 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS osm_top: 31 passed; not applicable: frozen, rebuilt, levels
+
+with the figures of the ``make signoff`` run and nothing open. Release 3.2 is
+commit ec40344.
+
+CI at commit ec40344, in a clean clone with an empty home, passed 28 of 28
+steps (20 for ``osm_top``, the verdict's self-test among them, and 8 for
+``osm_top_64``) in 554 s.
+
 What failed or stays open
 -------------------------
 
