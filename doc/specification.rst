@@ -1667,7 +1667,7 @@ Outline of ``osm_top``
 In the trial placement at 32 flows (run record Trial placement) the placed
 logic takes 0.423 mm2, so a core of 6.307 mm2 (3,551 by 1,776 um, in a die of
 3,571 by 1,787 um) gives 44.7%, against the target of 45%. The layout of
-commit 47b3d0e holds 45.23% in it (own utilization check).
+commit 4c5d4f6 holds 45.39% in it (own utilization check).
 
 Outline of ``osm_top_64``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1807,8 +1807,8 @@ current. In those rows a gap under 24 sites stays free, and a longer gap keeps
 8 sites free at each end, next to the logic. The other rows and the ends of
 every gap keep room for post-route repair buffers and antenna diodes. The spare
 cells are placed before global routing, so they hold their sites before any
-decap goes in. In the layout of ``osm_top`` of commit 47b3d0e, 44,671 decap
-cells (2.11 nF) fill 29.9% of the band's free sites. The macro rows, the
+decap goes in. In the layout of ``osm_top`` of commit 4c5d4f6, 44,387 decap
+cells (2.10 nF) fill 29.8% of the band's free sites. The macro rows, the
 channel and the north corridor hold no decap, because no logic stands there.
 The flow stops if the decap falls under 1.76 nF.
 
@@ -2070,7 +2070,7 @@ first routed layout of ``osm_top_64`` one met3 wire of a signal net ran
 0.520 um from a band trunk over 27 um. A configuration may therefore set
 ``RULE_REPAIR`` in its build settings, and its flow then repairs the routed
 layout before fill. Neither configuration sets it, and on both layouts of
-commit 47b3d0e the own clock rule check finds no other wire inside a rule's
+commit 4c5d4f6 the own clock rule check finds no other wire inside a rule's
 spacing. The same check, run on the antenna repair's DEF, lists the signal
 nets that come inside a rule's spacing, and
 fails on anything that rerouting cannot cure (a special net, a macro pin or
@@ -2129,14 +2129,14 @@ high phase at the clock port, at every SRAM clock pin, every register on a
 falling edge and every ``tx_fclk`` port at ss and ff, and fails beyond
 0.25 ns.
 
-On the layout of ``osm_top`` of commit 47b3d0e the distortion is, in ns
+On the layout of ``osm_top`` of commit 4c5d4f6 the distortion is, in ns
 (negative where the high phase at the pin is shorter than at the port):
 
 ============================ ======== ======== ======== ========
 Pins                         Worst ss Best ss  Worst ff Best ff
 ============================ ======== ======== ======== ========
-SRAM clock pins (18)         -0.146   -0.022   -0.045   +0.008
-``tx_fclk`` ports (4)        -0.093   -0.088   -0.026   -0.024
+SRAM clock pins (18)         -0.145   -0.029   -0.045   +0.001
+``tx_fclk`` ports (4)        -0.091   -0.087   -0.026   -0.024
 Registers on a falling edge  none     none     none     none
 ============================ ======== ======== ======== ========
 
@@ -2325,8 +2325,8 @@ was to decide the goal. Sign-off measures power from the workload run on the
 final netlist, and at 64 flows that run misses on the locked 32-flow pacer
 vectors, so the sign-offs of the release 3.0 and 3.1 layouts have no power
 figure and the goal stays open (run record Release 3.0 sign-off of
-osm_top_64). The layout of commit 47b3d0e has 1,594 tree cells against the
-990 of ``osm_top``, 1.61 times as many, where the estimate assumed the 1.51
+osm_top_64). The layout of commit 4c5d4f6 has 1,652 tree cells against the
+1,041 of ``osm_top``, 1.59 times as many, where the estimate assumed the 1.51
 times of its sinks.
 
 Scan
@@ -2349,7 +2349,7 @@ flop reaches its ``scan_out`` through an AND gate with ``scan_en``, so the
 scan outputs stay at 0 in functional mode even where a chain ends on a flop
 without reset.
 
-The flow stitched these chains in the layout of ``osm_top`` of commit 47b3d0e:
+The flow stitched these chains in the layout of ``osm_top`` of commit 4c5d4f6:
 
 ===== ========== =========== =============
 Chain Clock      Flip-flops  Of them spare
@@ -2393,10 +2393,10 @@ Register clock gates (69) pass every edge                     follow their enabl
 ========================= =================================== ===========================
 
 The tester pulses exactly one clock domain in each capture cycle. At ss the
-clock reaches the ``hclk`` flip-flops 0.90 to 1.10 ns after the edge at its
-pin, the ``lclk`` flip-flops 1.74 to 2.20 ns and the ``core_clk`` flip-flops
-2.48 to 2.80 ns after it (flow's final clock report of the ``osm_top`` layout
-of commit 47b3d0e). A value launched on ``lclk`` or ``hclk`` would therefore
+clock reaches the ``hclk`` flip-flops 0.89 to 1.10 ns after the edge at its
+pin, the ``lclk`` flip-flops 1.82 to 2.22 ns and the ``core_clk`` flip-flops
+2.47 to 2.81 ns after it (flow's final clock report of the ``osm_top`` layout
+of commit 4c5d4f6). A value launched on ``lclk`` or ``hclk`` would therefore
 reach the first stage of a ``core_clk`` synchronizer inside its hold window if
 both domains captured on one edge. For this reason the crossings are bounded in
 ``capture`` as in ``shift`` (``set_max_delay -ignore_clock_latency 12.0`` and
@@ -2484,13 +2484,13 @@ Clusters are placed on a grid of 200 um tiles. A tile that holds at least 32
 flip-flops of one domain gets a cluster at the median position of those flops,
 named after the unit that owns most of them, and a unit that owns no such tile
 gets one cluster at the median of its flops. In the ``osm_top`` layout of
-commit 47b3d0e this gives 36 clusters: 32 on ``core_clk`` (10 beside the pacer,
+commit 4c5d4f6 this gives 36 clusters: 32 on ``core_clk`` (10 beside the pacer,
 6 beside the ingress writer, 5 beside the FIFO's write side, 4 beside the
 registers, 3 each beside the buffer manager and the rate controller and 1
 beside the assembler), 2 on ``lclk`` (the FIFO's read side and the lane
 transmitter) and 2 on ``hclk`` (the AHB-Lite slave). The 468 cells take
-4,785 um2 beside 37,095 other standard cells, and utilization with them is
-45.23% (own utilization check). In the trial placement of ``osm_top_64`` the
+4,785 um2 beside 37,955 other standard cells, and utilization with them is
+45.39% (own utilization check). In the trial placement of ``osm_top_64`` the
 same rule gives 49 clusters of 637 cells: 45 on ``core_clk`` (18 beside the
 pacer and 9 beside the ingress writer among them), 2 on ``lclk`` and 2 on
 ``hclk``. The spare cell
