@@ -136,6 +136,13 @@ name = "ahb_ready_sync_reset_restored"
 patch = "tests/cases/ahb_ready_sync_reset_restored.patch"
 fails = "bench:run/test=sweep_fabric,seed=5,verilator+rand+reset+2"
 
+# A LIMITS write check that rejects a maximum of 4096, the largest legal one, must fail the value
+# rules of the sweep_fabric run
+[[fault]]
+name = "limits_maximum_4096_rejected"
+patch = "tests/cases/limits_maximum_4096_rejected.patch"
+fails = "bench:run/test=sweep_fabric,seed=5,verilator+rand+reset+2"
+
 # Request fields cleared by the fabric reset show only inside the design in a zero-delay run, so
 # the own request hold check judges them
 [[fault]]
