@@ -21,7 +21,9 @@ off by ``make signoff`` from a clean clone. The release run is recorded in
 The block comes in two configurations of the same RTL. ``osm_top`` has 32
 flows and is signed off at release 3.2. ``make signoff`` from a clean clone
 at commit d7e21b3 ended in SIGNOFF PASS with 31 checks passed, and every own
-check passed (run record Release 3.2). Release 3.1 was not signed off,
+check passed (run record Release 3.2), and so did the run at commit 46c21fb,
+which adds a test of the ``LIMITS`` maximum to the bench (run record LIMITS
+maximum at 4096). Release 3.1 was not signed off,
 because its own clock slew check missed the limit at ss. ``osm_top_64`` has
 64 flows in a larger outline, added in release 3.0, and is described under
 The 64-flow derivative below. The rest of this guide describes ``osm_top``,

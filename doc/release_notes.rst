@@ -1,6 +1,24 @@
 Cuxhaven-OSM release notes
 ==========================
 
+After release 3.2
+-----------------
+
+Commit 46c21fb adds one test to the bench and one fault to sign-off, and
+changes no RTL, constraint or layout:
+
+- The ``sweep_fabric`` run writes a ``LIMITS`` maximum of 4096, the largest
+  that the register takes, and expects OKAY and the value read back (check
+  ``limits_maximum_4096``). The bench wrote 4097 only, so a write check that
+  also refused 4096 passed every test.
+- Both sign-off configurations plant that check as the fault
+  ``limits_maximum_4096_rejected``, which the ``sweep_fabric`` run fails.
+
+The sign-off of both configurations at that commit gives the figures of
+release 3.2 (run record LIMITS maximum at 4096). The bench still writes no
+``PERIOD`` of 4096, ``CTRL`` quota of 768 or ``SHAPE`` target of 768, the
+largest legal values of those rules.
+
 Release 3.2
 -----------
 
